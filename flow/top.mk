@@ -53,9 +53,9 @@ tcr_top-net-names: tcr_top-final
 	ln -sf $(top_results)/6_final.odb $(top_work)/6_final.odb
 	ln -sf $(top_results)/6_final.gds $(top_work)/6_final.gds
 
-# One ECO round on the routed design against its extracted wires
-# (eco.tcl), then the final report and GDS again. The stage works on the
-# final database in place: each run of it is one more round.
+# One ECO round on the routed design against the final report's extracted
+# wires (eco.tcl), then the final report and GDS again. The stage works on
+# the final database in place, so each run of it is one more round.
 tcr_top-eco: tcr_top-final
 	$(top_orfs) DONT_USE_CELLS="$(layout_dont_use)" run RUN_SCRIPT=$(top_level)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	rm -f $(top_results)/6_final.odb $(top_results)/6_final.gds

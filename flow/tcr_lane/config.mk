@@ -61,3 +61,9 @@ export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
 # Routing
 export MAX_ROUTING_LAYER = M6
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/../common/pre_route_fill.tcl
+
+# ECO on the routed design (make tcr_lane-eco)
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 15
