@@ -53,8 +53,7 @@ partition of 108.108 x 130.950 um.
      - pitch less partition width, within the 12 um limit
    * - West block
      - 30.240 wide
-     - AHB-Lite slave, core registers and offset history, and 172 west pins
-       at 0.864 um
+     - AHB-Lite slave, core registers and offset history, and 176 west pins
    * - South strip
      - 15.120 high
      - seven steps of 2.16 um under the row (see below)
@@ -220,15 +219,15 @@ its neighbour is pushed along the edge.
    * - ``scan_in``, ``scan_out`` bits 64 to 81
      - west
      - lowest, index rising northward
-   * - ``scan_en``, ``test_mode``, ``core_rst_n``
+   * - ``scan_en``, ``test_mode``
      - west
      - above the top's chains
-   * - ``tbase_load``, ``tbase_value``
-     - west
-     - above the test pins
    * - ``hresetn``, ``hclk`` and the AHB-Lite ports
      - west
-     - highest, inputs below outputs
+     - centred on the row's middle, inputs below outputs
+   * - ``core_rst_n``, ``tbase_load``, ``tbase_value``
+     - west
+     - centred on the band's middle, 0.432 um apart (9 M4 tracks)
 
 The raw slices keep clear of the partition's lane pins at the west of its
 south edge, of the middle of the north edge, where the output streams
@@ -236,6 +235,12 @@ leave, and of the three supply columns, where M7 is packed with straps. The top'
 handed their ports in index order from the south, so the chain of the
 ``hclk`` flops takes the last pair, 81, next to the AHB-Lite pins. The
 constraints time that pair on ``hclk``.
+
+No horizontal routing layer crosses a partition, so a ``core_clk`` input
+on the west edge stands level with the band, where its logic is placed.
+In run 020 the time-base pins stood level with the row, the placer put
+their buffers at mid-height in the channels, and the routed nets went
+round through the band and missed setup by up to 217 ps.
 
 Partitions
 ----------
@@ -246,6 +251,15 @@ stand under partition k, so no copy needs to be mirrored. The partition
 mirrors its own west SRAM column inside, so that every SRAM's pin edge
 faces the partition's middle. Its top routing layer is M6, and the top
 routes over it on M7 only.
+
+Because M7 is vertical, a wire between two channels must go round
+through the band or the strip. The channels are therefore closed to the
+top's cells by placement blockages during placement
+(``flow/tcr_top/channels.tcl``), and legalization may move a cell up to
+300 um to leave them. The blockages are removed ahead of the clock tree
+(``flow/tcr_top/channels_open.tcl``), because the trunk runs down channel
+3-4, repair can put a repeater on a net running down a channel, and fill
+must reach every row.
 
 Power grid
 ----------
@@ -353,10 +367,16 @@ on the spine of its half of the die. The tree builder then builds only
 below the register taps and the clock gates, and
 ``flow/common/clock_balance.tcl`` delays each tap's and each clock gate's
 sub-tree by a chain of buffers ahead of it, to the latest sub-tree's mean
-arrival at SS, and each partition pin to 228 ps (the partition's own mean
-insertion delay at SS) ahead of that mean. ``hclk`` enters on the west
+arrival at SS, and each partition pin to 274 ps ahead of that mean. The
+partition's own mean insertion delay at SS is 228 ps, and the other 46 ps
+make up for the register trees, which routed come out faster against
+their placement estimate than the partition pins' tree does (run 020). ``hclk`` enters on the west
 edge next to the AHB-Lite pins; the tree builder builds its tree, and the
-same script delays its leaf buffers to the latest leaf's mean.
+same script delays its leaf buffers to the latest leaf's mean, leaving a
+leaf alone within 0.6 of a delay buffer of it. Before that, a leaf whose
+registers span more than 40 um (half perimeter) is split, with a copy of
+its buffer at the centre of each group. In run 020 three leaves spanned
+143 to 159 um and reached 111 ps of clock slew against 60 ps.
 
 Building and checking
 ---------------------

@@ -320,6 +320,130 @@ for {set pass 0} {$pass < $::env(CTS_BALANCE_PASSES)} {incr pass} {
   if {!$changed} break
 }
 
+# Split a group of register clock pins until each spans at most a limit
+# Each cut is made at the median along the longer side of the group's box.
+proc balance_split {iterms limit} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || $width + $height <= $limit} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [balance_split $low $limit] [balance_split $high $limit]]
+}
+
+# Connected clock pins of a clock's edge-triggered registers
+proc balance_register_pins {clock_name} {
+  set iterms {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins -edge_triggered] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# Centre of a group of pins
+proc balance_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Tell a real load from the tree builder's dummy loads
+# The tree builder hangs cells with an open output (clkload*) on leaf nets
+# to even out their loads. They stay where they are.
+proc balance_real_load {iterm} {
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf nets of the other clocks
+# A leaf buffer of the tree builder can end up driving registers a long
+# way apart, where the wire alone exceeds the clock slew limit (an hclk
+# leaf of run 020 spanned 91 x 67 um and reached 111 ps). Such a leaf gets
+# a copy of its buffer for every group of registers that spans more than
+# CTS_LEAF_SPAN_UM, fed from the same net and placed at the group's centre.
+if {[info exists ::env(CTS_BALANCE_LEAF_CLOCKS)]} {
+  set limit [expr {round($::env(CTS_LEAF_SPAN_UM) * $dbu)}]
+  foreach clock_name $::env(CTS_BALANCE_LEAF_CLOCKS) {
+    set leaf_pins [dict create]
+    foreach iterm [balance_register_pins $clock_name] {
+      dict lappend leaf_pins [$iterm getNet] $iterm
+    }
+    set copies 0
+    dict for {net iterms} $leaf_pins {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set other_loads 0
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && $iterm ni $iterms && [balance_real_load $iterm]} {
+          incr other_loads
+        }
+      }
+      if {$other_loads} continue
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set groups [balance_split $iterms $limit]
+      if {[llength $groups] < 2} continue
+      # Move the buffer and its dummy loads to the first group's centre
+      lassign [balance_centre [lindex $groups 0]] x y
+      foreach iterm [$net getITerms] {
+        if {$iterm ni $iterms && ![[$iterm getInst] isFixed]} {
+          [$iterm getInst] setLocation $x $y
+        }
+      }
+
+      # Give every other group a copy of the buffer, fed ahead of any
+      # delay chain
+      set feed [lindex [balance_existing [$buffer findITerm A]] 1]
+      foreach group [lrange $groups 1 end] {
+        set serial [incr ::clock_balance(serial)]
+        set name "[$buffer getName]_split_${serial}"
+        set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        [$copy findITerm A] connect $feed
+        [$copy findITerm Y] connect $output
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        lassign [balance_centre $group] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+    }
+    puts "clock_balance: $clock_name: $copies leaf buffers added for spans over $::env(CTS_LEAF_SPAN_UM) um"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Leaf balance of the other clocks
 # A clock in CTS_BALANCE_LEAF_CLOCKS keeps the tree builder's own tree,
 # whose leaf buffers are then delayed, each by a chain ahead of it, to the
@@ -328,16 +452,13 @@ for {set pass 0} {$pass < $::env(CTS_BALANCE_PASSES)} {incr pass} {
 if {[info exists ::env(CTS_BALANCE_LEAF_CLOCKS)]} {
   foreach clock_name $::env(CTS_BALANCE_LEAF_CLOCKS) {
     set leaves [dict create]
-    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins -edge_triggered] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach iterm [balance_register_pins $clock_name] {
       set driver ""
       set inner 0
       foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} {
           set driver [$other getInst]
-        } elseif {[string match BUF* [[[$other getInst] getMaster] getName]]} {
+        } elseif {[string match BUF* [[[$other getInst] getMaster] getName]] && [balance_real_load $other]} {
           set inner 1
         }
       }
@@ -366,7 +487,13 @@ if {[info exists ::env(CTS_BALANCE_LEAF_CLOCKS)]} {
       dict for {name mean} $means {
         set input [[$block findInst $name] findITerm A]
         set have [balance_chain_length $input]
-        set length [expr {max(0, $have + int(round(($leaf_target - $mean) / $unit)))}]
+        # Leave a leaf alone within 0.6 of a buffer of the target, or one
+        # buffer more or less flips it past the target on every pass.
+        set step [expr {($leaf_target - $mean) / $unit}]
+        if {abs($step) < 0.6} {
+          set step 0
+        }
+        set length [expr {max(0, $have + int(round($step)))}]
         if {$length != $have} {
           balance_chain $input $length
           incr changed

@@ -82,6 +82,13 @@ export SCAN_SYNC_FIRST_STAGES = *.meta_reg
 # uses an eighth of the tracks, so the placer's routability passes only cost
 # time.
 export PLACE_DENSITY = 0.55
+# The channels between partitions are closed to cells during placement
+# (channels.tcl) and opened again ahead of the clock tree
+# (channels_open.tcl). The global placer still leaves a few cells in them,
+# which legalization must then move up to half a partition's height, so
+# its reach is 300 um.
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/channels.tcl
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 300}
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
@@ -91,9 +98,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # its pin at SS (tcr_lane_SS.latency.txt), so the pin is fed that much
 # ahead of the top's registers. The feed may be far from the pin, since the
 # early tree nets run along the row.
+# The lead is set 46 ps above that. Routed, the registers' trees came out
+# faster against their placement estimate than the pins' own tree did, and
+# the partitions' registers landed 46 ps after the top's at SS (run 020).
+export PRE_CTS_TCL = $(LEVEL_DIR)/channels_open.tcl
 export CTS_HANG_MACROS = tcr_lane
 export CTS_HANG_CLOCK = core_clk
-export CTS_HANG_LEAD = 228
+export CTS_HANG_LEAD = 274
 # With the hand-built trunk below, the partitions' clock pins hang on a
 # tree of their own (clock_trunk.tcl), and CTS_HANG_REACH serves only
 # hang_macro_clocks.tcl, which such a trunk does not run. Hung on the
@@ -117,6 +128,8 @@ export CTS_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 export CTS_BALANCE_UNIT_PS = 22
 export CTS_BALANCE_PASSES = 4
 export CTS_BALANCE_LEAF_CLOCKS = hclk
+# A leaf net of those clocks spans at most this much (half perimeter)
+export CTS_LEAF_SPAN_UM = 40
 # The partitions' clock pins get a tree of their own 3 um over them
 export CTS_TRUNK_MACRO_RISE_UM = 3
 
@@ -130,6 +143,13 @@ export MAX_ROUTING_LAYER = M7
 # failing endpoints after 25 minutes; the skip left 482 slew misses in
 # sign-off (run 018). Long nets go to the thick layers.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Paths that stay in the band met at global route and missed by up to
+# 60 ps once routed and extracted (run 020), so every setup repair of the
+# flow aims that far above zero. Slew and capacitance repair keep 15% in
+# hand for the same reason.
+export SETUP_SLACK_MARGIN = 60
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/../common/pre_route_fill.tcl
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl

@@ -9,15 +9,18 @@ create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty 120 [get_clocks hclk]
 
 # Scan controls held off
-# The implementation flow sets SCAN_CONTROLS_FREE and leaves scan_en free,
-# so that it also repairs hold on the shift paths.
+# The implementation flow sets SCAN_CONTROLS_FREE and leaves both controls
+# free, so that it also repairs hold on the shift paths and slew on the
+# controls' own nets. Held constant, test_mode reached 1.3 ns of slew
+# across the die with no repair (run 020).
 if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
   # Functional mode: scan_en low keeps every flop on its D input and every
   # clock gate on its own enable.
   set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: test_mode low keeps both resets behind their
+  # synchronisers.
+  set_case_analysis 0 [get_ports test_mode]
 }
-# Functional mode: test_mode low keeps both resets behind their synchronisers.
-set_case_analysis 0 [get_ports test_mode]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -99,11 +102,13 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[81]}]
 # Asynchronous resets
 # Each reset pin is asserted at any time and enters a two-flop synchroniser
 # of its own domain. The bound of one core_clk period keeps the pin to first
-# stage delay inside the window the synchroniser resolves, and the hold
-# check is dropped because a synchroniser needs none.
+# stage delay inside the window the synchroniser resolves.
+# The hold check stays although a synchroniser needs none. In shift the
+# pins bypass the synchronisers and are timed as ordinary inputs, and the
+# flow repairs hold in this mode only (run 020 missed shift hold by 121 ps
+# from hresetn).
 set reset_ports [get_ports {core_rst_n hresetn}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
 
 # Register handshake between hclk and core_clk
 # Only the request and acknowledge levels cross into two-flop

@@ -145,17 +145,25 @@ lappend north_groups [list [expr {$centre + ([llength $lat_group] + 1) * $stream
 place_edge south $south_groups
 place_edge north $north_groups
 
-# West: the top's own scan chains and test controls low, then the time-base
-# load, then the AHB-Lite slave with its clock and reset. The chain ports
-# rise in index from the south, the order in which the stitch hands them
-# out, so the hclk chain takes the last pair beside the AHB-Lite pins.
-set west_group [concat \
-  [bus_slice scan_in 64 81] [bus_slice scan_out 64 81] \
-  scan_en test_mode core_rst_n tbase_load [port_bits tbase_value] \
-  hresetn hclk ahb_hsel ahb_hready ahb_hwrite \
+# West: the top's own scan chains and test controls low, then the AHB-Lite
+# slave with its clock and reset beside the row, then the core reset and
+# the time-base load level with the band. The chain ports rise in index
+# from the south, the order in which the stitch hands them out, so the
+# hclk chain takes the last pair below the AHB-Lite pins.
+# The core_clk inputs stand level with the band because no horizontal
+# layer crosses a partition. Level with the row, their nets were placed
+# across the channels and routed round through the band (run 020).
+set test_group [concat [bus_slice scan_in 64 81] [bus_slice scan_out 64 81] scan_en test_mode]
+set ahb_group [concat hresetn hclk ahb_hsel ahb_hready ahb_hwrite \
   [port_bits ahb_htrans] [port_bits ahb_hsize] [port_bits ahb_haddr] [port_bits ahb_hwdata] \
   ahb_hreadyout ahb_hresp [port_bits ahb_hrdata]]
-place_edge west [list [list [expr {$die_height / 2.0}] $west_group $west_pitch]]
+set core_group [concat core_rst_n tbase_load [port_bits tbase_value]]
+set row_middle [expr {$::env(TOP_STRIP_UM) + [$lane_master getHeight] / double($dbu) / 2.0}]
+set band_middle [expr {$die_height - $::env(TOP_BAND_UM) / 2.0}]
+place_edge west [list \
+  [list 0.0 $test_group $west_pitch] \
+  [list $row_middle $ahb_group $west_pitch] \
+  [list $band_middle $core_group [expr {$west_pitch / 2.0}]]]
 
 # Every port must now have a place
 set unplaced {}
