@@ -101,10 +101,20 @@ Open:
   (flat timing, run 020): the trunk was balanced on placement estimates of
   the clock wires, and its spines routed faster than estimated. Crossing
   hold misses by 0.031 ns at FF in flat timing because of it.
-- No ECO has been completed on the routed top. One round
-  (`make tcr_top-eco`) repaired the slew misses and setup and inserted
-  7,705 hold buffers at a 15 ps margin, but its incremental detailed
-  route did not converge and was stopped (run 019).
+- The fixes for those misses are in the flow (commit 114da8b, run 023):
+  the time-base pins stand level with the band, the channels are closed
+  to cells during placement, the partitions' clock pins lead by 274 ps,
+  setup repair keeps a 60 ps margin, `test_mode` is repaired and the
+  reset pins keep their hold check, and long `hclk` leaves are split.
+  Rebuilt with them, the top meets setup by 0.060 ns and hold at global
+  route with no slew, capacitance or overflow violation; it has not yet
+  been routed, extracted or signed off.
+- No ECO has been completed on a routed level. `make tcr_top-eco` and
+  `make tcr_lane-eco` (`flow/common/eco.tcl`) now route again only the
+  nets that repair touched, reading the final report's SPEF, but on a
+  copy of the routed partition the detailed route stopped in its third
+  pass on a pin of an untouched net left without an access point
+  (DRT-1231), with 708 violations after the second.
 - The placed total is 238,517 instances without fill, decap and taps,
   over the 210,000 planned: the top's own logic alone is 51,821 routed
   instances against the plan's 17,000 cells, because the merge tree and
@@ -133,7 +143,7 @@ The Murphi models need the Debian package `rumur`.
 | `make signoff` | every level from synthesis to GDS, the partition's hand-off views, `signoff` on both levels, and the project's own checks (scan shift simulation of both levels, four-state reset check, flat timing, measurements, mutant proofs); it takes hours and runs outside CI |
 | `make tcr_lane-final`, `make tcr_lane-views` | the partition to GDS, and its LEF abstract and SS, TT and FF timing views, each corner in a session of its own |
 | `make tcr_top-final` | the top to GDS on the partition's views |
-| `make tcr_top-eco` | one ECO round on the routed top (repair against its own extraction, incremental route), then the final report and GDS again |
+| `make tcr_top-eco`, `make tcr_lane-eco` | one ECO round on a routed level (repair against the final report's extraction, route again of the touched nets), then the final report and GDS again; not yet converging |
 | `make tcr_top-net-names` | renames the nets that a database built before commit d93dfc4 named as their buffers, then the final report and GDS again |
 | `scripts/flat_timing.sh` | flat timing of the top with both netlists and every copy's SPEF, one corner a session |
 | `scripts/measure.sh` | utilization, channels, SLVT share, clock insertion and skew, instance counts |
