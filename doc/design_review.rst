@@ -90,7 +90,9 @@ First review
        734 nets at the densest cut (over partition 3), 44.6% of the M4 and
        M6 tracks, no overflow (map in ``runs/016-top-congestion.png``);
        run 019, the rebuilt top with its hand-built clock trunk: no
-       overflow, 24.3% of M4 and 24.2% of M6 in all (no cut count taken)
+       overflow, 24.3% of M4 and 24.2% of M6 in all (no cut count taken);
+       run 023, with the channels closed to cells: no overflow, 24.5% of
+       M4 and 23.8% of M6 in all (no cut count taken)
    * - R9
      - At 1.6 W/mm\ :sup:`2` over the partition row the top's drop is 2.7%,
        over a 2% share.
