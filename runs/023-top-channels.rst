@@ -4,7 +4,8 @@ Top rebuilt with closed channels and the run 020 fixes
 This run rebuilt ``tcr_top`` from synthesis on the routed partition's
 views (run 012) after the changes of commit 114da8b, each taken from a
 miss of the sign-off run 020. Synthesis, placement, the clock tree and
-global route ran with eight threads, detailed route with twelve.
+global route ran with eight threads, detailed route and the final
+report with twelve.
 
 Causes and fixes
 ----------------
@@ -88,7 +89,42 @@ Stages
      - +0.010 ns (margin)
      - 27 min; no overflow, 14.5% of the tracks; 431 buffers for slew
        and 66 for hold; no slew or capacitance violation
+   * - detailed route
+     -
+     -
+     - 1 h 33 min at 12 threads, 27.7 GB; no violations
+   * - final report (extracted)
+     - -0.037 ns (TNS -0.066 ns)
+     - -0.024 ns
+     - 10 min; 65,563 instances besides fill, decap and taps; 46 slew
+       misses, no capacitance miss
 
 Run 019 reached +0.000 ns at global route with 13 slew violations and
-15.1% of the tracks. Global route used 21.7% of M2, 24.5% of M4, 23.8%
-of M6 and 2.3% of M7, for 1,008,783 um of wire.
+15.1% of the tracks, and its final report read setup -0.215 ns (TNS
+-6.99 ns) and hold -0.026 ns, and sign-off found 354 slew misses at SS
+on it (run 020). Global
+route here used 21.7% of M2, 24.5% of M4, 23.8% of M6 and 2.3% of M7,
+for 1,008,783 um of wire.
+
+Misses at the final report
+--------------------------
+
+- Setup -0.037 ns, the worst from ``u_core_regs.lane_q`` into the AHB
+  read data (``ack_rdata``), so the 60 ps margin of global route was not
+  quite enough on these paths.
+- Hold -0.024 ns into a partition's ``lk_desc`` pins, as in run 019
+  (-0.026 ns). The 46 ps more lead of the partitions' clock pins did not
+  move this figure in the flow's own report, which times the partition
+  from its Liberty view.
+- 46 slew misses, the worst 443 ps against 320 ps at the D pins of
+  ``u_raw_pipe.stage1_q``, the raw-trace slices that cross the die from
+  south to north.
+
+This layout has no sign-off run, flat timing, scan simulation or
+measurement yet. Each is due on it.
+
+.. image:: 023-top-routed.png
+
+The routed top as the flow drew it (``final_routing``), scaled to 1000
+pixels wide with 64 colours. The channels hold only the trunk down
+channel 3-4, repeaters on vertical nets, fill and taps.

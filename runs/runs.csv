@@ -21,3 +21,4 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 019,2026-12-25,tcr_top,final,-0.215,-6.992,-0.026,0,0,65479,8660,top rebuilt with 18 scan chains (a122920) and the hand-built core_clk trunk with sub-tree balance (7b5fbff); tree and GR repair met setup and hold at placement and GR estimates; DR clean in 1 h 43 min at 12 threads; nets renamed apart from their buffers (SPEF lost 392 nets' parasitics); two ECO rounds stopped in detailed route (million and 260k violations); flow's final report
 020,2026-12-25,tcr_top,signoff,-0.217,-7.085,-0.121,0,,51821,,second whole signoff of the top (func and shift at SS TT FF): SIGNOFF FAIL (open: slack clocks electrical; failed: levels on the partition PASS older than tcr_pkg.sv, record against run 018 figures); DRC LVS ir equiv mutants and 20 more pass; port skew passes; flat timing top setup -0.256 crossing hold -0.031 at FF; partitions' registers 46 ps after the top's at SS; scan shift PASS on 82 chains; 238517 instances without fill decap and taps (MISS); drop 0.73%/0.76%
 021,2026-12-25,tcr_lane,signoff,0.129,,0.005,,,23331,,whole signoff of the unchanged partition layout after the package change for the top's scan chains: SIGNOFF PASS (29 passed); the top's levels check run alone then passed
+023,2026-12-25,tcr_top,final,-0.037,-0.066,-0.024,0,0,65563,8712,top rebuilt at 114da8b with the run 020 fixes (time-base pins level with the band; channels closed during placement; partition clock lead 274 ps; 60 ps setup margin; test_mode repaired; reset hold kept; long hclk leaves split); GR +0.060 ns with no slew violation and no overflow; DR clean in 1 h 33 min at 12 threads; flow final report: 46 slew misses (raw-trace slices); no sign-off run yet

@@ -106,9 +106,13 @@ Open:
   to cells during placement, the partitions' clock pins lead by 274 ps,
   setup repair keeps a 60 ps margin, `test_mode` is repaired and the
   reset pins keep their hold check, and long `hclk` leaves are split.
-  Rebuilt with them, the top meets setup by 0.060 ns and hold at global
-  route with no slew, capacitance or overflow violation; it has not yet
-  been routed, extracted or signed off.
+  Rebuilt with them (run 023), the top met setup by 0.060 ns and hold at
+  global route with no slew, capacitance or overflow violation, and
+  routed clean. Its flow final report reads setup -0.037 ns (TNS
+  -0.066 ns, against -6.99 ns in run 019), hold -0.024 ns into a
+  partition's `lk_desc` pins and 46 slew misses on the raw-trace slices.
+  That layout has had no sign-off run, flat timing, scan simulation or
+  measurement yet.
 - No ECO has been completed on a routed level. `make tcr_top-eco` and
   `make tcr_lane-eco` (`flow/common/eco.tcl`) now route again only the
   nets that repair touched, reading the final report's SPEF, but on a
