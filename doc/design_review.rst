@@ -112,7 +112,9 @@ First review
        ``runs/018-top-drop-vdd.png`` (estimate); with the partition's
        0.42% the worst path from bump to cell stays under 3%; run 020,
        the rebuilt top in sign-off: 0.73% (VDD) and 0.76% (VSS), map in
-       ``runs/020-top-drop-vdd.png`` (estimate)
+       ``runs/020-top-drop-vdd.png`` (estimate); run 024, the top with
+       closed channels: 0.52% (VDD) and 0.56% (VSS) (estimate, no map
+       taken)
    * - R10
      - ``HIST_BINS`` set from synthesized cells misses the placed instance
        target, because hold, clock and repair buffers come later.

@@ -9,9 +9,9 @@ and a latency histogram. The block is built in ASAP7 at 800 MHz as one top
 level, `tcr_top`, around eight copies of the partition `tcr_lane`, each with
 six `fakeram_256x64` macros (48 in all).
 
-![tcr_top routed, run 019](runs/019-top-routed.png)
+![tcr_top routed, run 023](runs/023-top-routed.png)
 
-The routed top level (run 019): the eight partitions in one row, the north
+The routed top level (run 023): the eight partitions in one row, the north
 band with the merge tree above them, the south strip below, and the
 AHB-Lite block at the west end. The routed partition (run 012) is in
 `runs/012-lane-routed.png`: the six SRAMs stand at the west and east edges
@@ -21,26 +21,25 @@ with their pin edges facing the logic between them.
 
 The partition's figures come from its whole `signoff` run (run 012) on the
 layout that the flow built at commit 2140399, judged at commit 3913605. The
-top's come from run 019 (synthesis and placement at commit a122920, clock
-tree and routing at 7b5fbff, nets renamed by `make tcr_top-net-names` at
-commit 0491b46) and its whole `signoff` run (run 020) on that layout,
-judged with the constraints and limits of commit d93dfc4;
-flat timing, the scan simulation and the measurements ran on the same
-databases. All timing is at the SS corner (0.63 V, 100 C) for setup and
+top's come from run 023 (built at commit 114da8b) and its whole
+`signoff` run (run 024) on that layout, judged at the same commit. Flat
+timing, the scan simulation and the measurements have not yet run on that
+layout; their figures, marked run 020, come from the previous layout
+(run 019, routed at commit 7b5fbff). All timing is at the SS corner (0.63 V, 100 C) for setup and
 the FF corner for hold, with 5% OCV and the stated uncertainties. The SRAMs
 have a typical view only, derated by 10%, so every figure through them is
 an estimate.
 
 | Target | Limit | tcr_lane | tcr_top | Run |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (open: slack, clocks, electrical; failed: levels, record) | runs/012, runs/020, runs/021 |
-| core_clk setup at 1.25 ns, func | 0 ns | +0.129 ns | -0.217 ns at SS, 173 endpoints (time-base inputs and long band nets) | runs/012, runs/020 |
-| hold, func | 0 ns | +0.005 ns (FF) | -0.023 ns at FF, 836 endpoints into the partitions; shift -0.121 ns on the hclk reset synchroniser | runs/012, runs/020 |
-| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | partition skew 64 ps at SS | top registers 561 to 619 ps at SS, 352 to 396 ps at FF; port skew passes; 8 hclk clock pins at 111 ps slew against 60 | runs/020 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | not signed off; run 024 unfinished (DRC still running), with slack and electrical open | runs/012, runs/021, runs/024 |
+| core_clk setup at 1.25 ns, func | 0 ns | +0.129 ns | -0.037 ns at SS, 2 endpoints (core registers into the AHB read data) | runs/012, runs/024 |
+| hold, func | 0 ns | +0.005 ns (FF) | -0.021 ns at FF, 271 endpoints, most into the partitions; shift -0.121 ns from `hresetn` | runs/012, runs/024 |
+| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | partition skew 64 ps at SS | clocks check passes, clock-pin slew included (run 024); top registers 561 to 619 ps at SS, 352 to 396 ps at FF on the previous layout (run 020) | runs/020, runs/024 |
 | flat timing across the hierarchy | met | partition alone: met in func and shift at SS, TT and FF | inside the copies met at every corner; crossing hold -0.031 ns at FF (2,661 endpoints); top setup -0.256 ns at SS (MISS) | runs/020 |
-| signal slew and capacitance | Liberty's and the SDC's limits | pass | 354 pins over the slew limit, 3 over capacitance (MISS) | runs/020 |
-| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.37% VSS (estimate) | 0.73% VDD, 0.76% VSS (estimate) | runs/012, runs/020 |
-| DRC and LVS | no error class beyond a stock block's | pass (DRC on 36 of 154 windows; LVS on metal) | TOP_DRC | runs/012, runs/020 |
+| signal slew and capacitance | Liberty's and the SDC's limits | pass | 46 pins over the slew limit on the raw-trace slices, none over capacitance (MISS) | runs/024 |
+| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.37% VSS (estimate) | 0.52% VDD, 0.56% VSS (estimate) | runs/012, runs/024 |
+| DRC and LVS | no error class beyond a stock block's | pass (DRC on 36 of 154 windows; LVS on metal) | LVS on metal passes (run 024); DRC passed on the previous layout (run 020) and had not finished on this one | runs/012, runs/020, runs/024 |
 | scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of 678 to 679 and the hclk chain of 126; every chain of the die shifts | runs/013, runs/020 |
 | partition utilization | 53% at RTL freeze | 52.9% (54.8% routed) | | runs/009, runs/015 |
 | channels | at most 12 um | | 11.988 um | runs/020 |
@@ -76,43 +75,33 @@ Closed:
   021). Its scan chains shift in simulation (run 013), and its flat
   timing alone meets every mode and corner (run 015).
 - `tcr_top` is routed to GDS on the partition's views with no router
-  violations and no global-route overflow (run 019). Its `core_clk` trunk
+  violations and no global-route overflow (run 023). Its `core_clk` trunk
   is built by script (`flow/common/clock_trunk.tcl`) and its sub-trees
-  balanced by delay chains (`flow/common/clock_balance.tcl`): the top's
-  registers arrive within 58 ps at SS and 45 ps at FF once routed, and
-  port-register skew passes in sign-off (run 020). Every scan chain of
-  the die shifts in simulation, the top's 17 `core_clk` chains at 678 to
-  679 flops.
+  balanced by delay chains (`flow/common/clock_balance.tcl`); port-register
+  skew and clock-pin slew pass in sign-off (run 024). Every scan chain of
+  the die shifts in simulation on the previous layout (run 020), the top's
+  17 `core_clk` chains at 678 to 679 flops.
 
 Open:
 
-- `tcr_top` is not signed off. Its whole run (run 020) fails on setup
-  (-0.217 ns at SS, 173 endpoints, the time-base inputs and long band
-  nets whose routes detour round the partitions), on hold (-0.023 ns at
-  FF into the partitions' inputs, and -0.121 ns in shift on the `hclk`
-  reset synchroniser), on clock-pin slew at 8 `hclk` registers (111 ps
-  against 60) and on signal slew (354 pins) and capacitance (3 pins).
-  Each stands in `signoff/pending` with its figure. The run also failed
-  `levels`, since the package that the partition shares changed after the
-  partition's PASS (the partition then passed again on the same layout,
-  run 021, and `levels` alone passed), and `record`, whose figures are
-  still those of run 018; a whole run with `--record` is due.
-- The partitions' registers sit 46 ps later than the top's once routed
-  (flat timing, run 020): the trunk was balanced on placement estimates of
-  the clock wires, and its spines routed faster than estimated. Crossing
-  hold misses by 0.031 ns at FF in flat timing because of it.
-- The fixes for those misses are in the flow (commit 114da8b, run 023):
-  the time-base pins stand level with the band, the channels are closed
-  to cells during placement, the partitions' clock pins lead by 274 ps,
-  setup repair keeps a 60 ps margin, `test_mode` is repaired and the
-  reset pins keep their hold check, and long `hclk` leaves are split.
-  Rebuilt with them (run 023), the top met setup by 0.060 ns and hold at
-  global route with no slew, capacitance or overflow violation, and
-  routed clean. Its flow final report reads setup -0.037 ns (TNS
-  -0.066 ns, against -6.99 ns in run 019), hold -0.024 ns into a
-  partition's `lk_desc` pins and 46 slew misses on the raw-trace slices.
-  That layout has had no sign-off run, flat timing, scan simulation or
-  measurement yet.
+- `tcr_top` is not signed off. The top was rebuilt with the fixes that
+  run 020's misses called for (commit 114da8b, run 023): the time-base
+  pins stand level with the band, the channels are closed to cells during
+  placement, the partitions' clock pins lead by 274 ps, setup repair keeps
+  a 60 ps margin, `test_mode` is repaired, the reset pins keep their hold
+  check and long `hclk` leaves are split. Its whole run (run 024) did not
+  finish in the session: DRC was still running, so there is no verdict,
+  and `record` still holds run 018's figures. Setup misses by 0.037 ns at SS on 2 endpoints (run 020:
+  0.217 ns on 173), hold by 0.021 ns at FF on 271 endpoints, most of them
+  the top's registers into the partitions' inputs, shift hold by 0.121 ns
+  from `hresetn` (a path that exists only with `test_mode` high, which the
+  flow's repair does not see), and signal slew at 46 pins on the
+  raw-trace slices. Clock slew and capacitance now pass. Each miss stands
+  in `signoff/pending` with its figure.
+- Flat timing, the scan shift simulation and the measurements have not run
+  on the run 023 layout. On the previous layout (run 020) flat timing put
+  the partitions' registers 46 ps after the top's, which the new clock
+  lead is meant to remove.
 - No ECO has been completed on a routed level. `make tcr_top-eco` and
   `make tcr_lane-eco` (`flow/common/eco.tcl`) now route again only the
   nets that repair touched, reading the final report's SPEF, but on a
@@ -128,8 +117,16 @@ Open:
   rebuild by `make signoff` uses 600 ps throughout. Its hold margin at FF
   is 5 ps, and flat timing puts the copies' own hold at +0.005 ns at FF
   with no violator (run 020).
-- `make signoff` has not been run end to end from a clean checkout; its
-  steps ran one at a time in this work.
+- `make signoff` ran from a clean clone of commit 972f311 (run 022),
+  before the fixes above. It built both levels to GDS (the partition in
+  68 minutes, the top in 3 h 14 min). The rebuilt partition differs from
+  run 012's layout, which was built with the older 300 ps lane budget, and
+  misses hold by 0.004 ns at FF on 3 `cfg_timeout` endpoints, so it is
+  SIGNOFF FAIL (slack, record), and the top fails `levels` on it. The
+  top's sign-off repeated run 020's misses (setup -0.291 ns at SS, hold
+  -0.019 ns at FF), DRC and LVS passed, both scan simulations passed,
+  flat timing and the instance totals failed as before, and the mutant
+  proofs were still running at the last commit.
 
 
 ## Using the repository
