@@ -44,8 +44,10 @@ trials shared the machine for part of the time.
        taps against about 210,000); the other figures meet their targets
      - 229 s
    * - ``mutant_proofs``
-     - still running when this record was written (started 09:53)
-     -
+     - stopped with the session at about 10:02, after 4 of its 8 tasks;
+       run again alone in the same clone (``make formal``): pass, every
+       proof and cover passes and every control fails as it must
+     - 1,559 s (the run again)
 
 Partition
 ---------
@@ -94,5 +96,7 @@ timing of this rebuild put func setup at -0.317 ns at SS and hold at
 What this run shows is that one command rebuilds both levels, judges
 them and runs the project's own checks from committed files alone. It
 reached the last step after 7 h 12 min on this machine while other work
-shared it. It does not
-show a signed-off die.
+shared it, and that step was finished by running it again on its own
+after the session ended the first attempt. Because the whole command
+takes longer than a session, its end-to-end run has not been seen in one
+piece. It does not show a signed-off die.

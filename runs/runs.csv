@@ -22,5 +22,5 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 020,2026-12-25,tcr_top,signoff,-0.217,-7.085,-0.121,0,,51821,,second whole signoff of the top (func and shift at SS TT FF): SIGNOFF FAIL (open: slack clocks electrical; failed: levels on the partition PASS older than tcr_pkg.sv, record against run 018 figures); DRC LVS ir equiv mutants and 20 more pass; port skew passes; flat timing top setup -0.256 crossing hold -0.031 at FF; partitions' registers 46 ps after the top's at SS; scan shift PASS on 82 chains; 238517 instances without fill decap and taps (MISS); drop 0.73%/0.76%
 021,2026-12-25,tcr_lane,signoff,0.129,,0.005,,,23331,,whole signoff of the unchanged partition layout after the package change for the top's scan chains: SIGNOFF PASS (29 passed); the top's levels check run alone then passed
 023,2026-12-25,tcr_top,final,-0.037,-0.066,-0.024,0,0,65563,8712,top rebuilt at 114da8b with the run 020 fixes (time-base pins level with the band; channels closed during placement; partition clock lead 274 ps; 60 ps setup margin; test_mode repaired; reset hold kept; long hclk leaves split); GR +0.060 ns with no slew violation and no overflow; DR clean in 1 h 33 min at 12 threads; flow final report: 46 slew misses (raw-trace slices); no sign-off run yet
-022,2026-12-25,both,signoff,-0.291,-10.06,-0.019,0,0,65546,8264,make signoff from a clean clone of 972f311: both levels to GDS (lane 68 min; top 3 h 14 min); lane SIGNOFF FAIL (hold -0.004 ns at FF on 3 cfg_timeout endpoints; record) on a rebuilt layout unlike run 012; top SIGNOFF FAIL (failed levels; open slack clocks electrical record; DRC LVS ir pass); scan shift PASS on both levels; flat timing and instance totals FAIL; mutant proofs unfinished at the last commit
+022,2026-12-25,both,signoff,-0.291,-10.06,-0.019,0,0,65546,8264,make signoff from a clean clone of 972f311: both levels to GDS (lane 68 min; top 3 h 14 min); lane SIGNOFF FAIL (hold -0.004 ns at FF on 3 cfg_timeout endpoints; record) on a rebuilt layout unlike run 012; top SIGNOFF FAIL (failed levels; open slack clocks electrical record; DRC LVS ir pass); scan shift PASS on both levels; flat timing and instance totals FAIL; mutant proofs stopped with the session and passed when run again alone in the same clone (1559 s)
 024,2026-12-25,tcr_top,signoff,-0.037,-0.066,-0.021,0,,65563,,third whole signoff of the top on run 023: unfinished (DRC at 176 of 396 windows when this row was written); open slack (setup 2 endpoints; hold 271 at FF; shift hold -0.121 ns from hresetn) and electrical (46 slew pins on the raw-trace slices); clocks passes but for its stale pending row (removed); LVS ir (0.52%/0.56%) mutants and 20 more pass
