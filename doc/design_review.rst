@@ -112,9 +112,9 @@ First review
        ``runs/018-top-drop-vdd.png`` (estimate); with the partition's
        0.42% the worst path from bump to cell stays under 3%; run 020,
        the rebuilt top in sign-off: 0.73% (VDD) and 0.76% (VSS), map in
-       ``runs/020-top-drop-vdd.png`` (estimate); run 024, the top with
-       closed channels: 0.52% (VDD) and 0.56% (VSS) (estimate, no map
-       taken)
+       ``runs/020-top-drop-vdd.png`` (estimate); runs 024 and 025, the
+       top with closed channels: 0.52% (VDD) and 0.56% (VSS), map in
+       ``runs/025-top-drop-vdd.png`` (estimate)
    * - R10
      - ``HIST_BINS`` set from synthesized cells misses the placed instance
        target, because hold, clock and repair buffers come later.
@@ -128,7 +128,9 @@ First review
        in each partition and 56,988 in the top without fill, decap and
        taps, 243,684 in all, still over the 210,000 planned; run 020,
        the rebuilt top after hold repair: 51,821 in the top and 238,517
-       in all, over the 210,000 planned
+       in all, over the 210,000 planned; run 025, the top with closed
+       channels: 51,913 in the top and 238,609 in all, over the 210,000
+       planned
    * - R11
      - A 105 x 130 um partition cannot hold 24,000 cells at 53%.
      - moderate

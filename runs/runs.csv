@@ -24,3 +24,5 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 023,2026-12-25,tcr_top,final,-0.037,-0.066,-0.024,0,0,65563,8712,top rebuilt at 114da8b with the run 020 fixes (time-base pins level with the band; channels closed during placement; partition clock lead 274 ps; 60 ps setup margin; test_mode repaired; reset hold kept; long hclk leaves split); GR +0.060 ns with no slew violation and no overflow; DR clean in 1 h 33 min at 12 threads; flow final report: 46 slew misses (raw-trace slices); no sign-off run yet
 022,2026-12-25,both,signoff,-0.291,-10.06,-0.019,0,0,65546,8264,make signoff from a clean clone of 972f311: both levels to GDS (lane 68 min; top 3 h 14 min); lane SIGNOFF FAIL (hold -0.004 ns at FF on 3 cfg_timeout endpoints; record) on a rebuilt layout unlike run 012; top SIGNOFF FAIL (failed levels; open slack clocks electrical record; DRC LVS ir pass); scan shift PASS on both levels; flat timing and instance totals FAIL; mutant proofs stopped with the session and passed when run again alone in the same clone (1559 s)
 024,2026-12-25,tcr_top,signoff,-0.037,-0.066,-0.021,0,,65563,,third whole signoff of the top on run 023: unfinished (DRC at 176 of 396 windows when this row was written); open slack (setup 2 endpoints; hold 271 at FF; shift hold -0.121 ns from hresetn) and electrical (46 slew pins on the raw-trace slices); clocks passes but for its stale pending row (removed); LVS ir (0.52%/0.56%) mutants and 20 more pass
+025,2026-12-25,tcr_top,signoff,-0.037,-0.066,-0.121,0,0,65563,8314,fourth whole signoff of the top on run 023 with --record (func and shift at SS TT FF; 79 min at -j 8): SIGNOFF FAIL (failed: record on its stale pending row; open: slack and electrical); DRC LVS levels clocks ir (0.52%/0.56%) mutants and 22 more pass; flat timing top setup -0.037 crossing hold -0.029 at FF (1180 endpoints); partitions 30 ps after the top at SS; scan shift PASS both levels; 238609 instances without fill decap and taps (MISS)
+026,2026-12-25,tcr_lane,cts,,,,,,,,partition rebuilt from a clean clone of 178bd85 with a flow hold margin of 25 ps instead of 10 ps (to cover the 4 ps FF hold miss of run 022): the clock-tree stage found 4923 endpoints short of the margin (821 at 10 ps) and stopped at the resizer buffer limit (RSZ-0060) after 4773 hold buffers; the change was dropped

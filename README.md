@@ -22,29 +22,28 @@ with their pin edges facing the logic between them.
 The partition's figures come from its whole `signoff` run (run 012) on the
 layout that the flow built at commit 2140399, judged at commit 3913605. The
 top's come from run 023 (built at commit 114da8b) and its whole
-`signoff` run (run 024) on that layout, judged at the same commit. Flat
-timing, the scan simulation and the measurements have not yet run on that
-layout; their figures, marked run 020, come from the previous layout
-(run 019, routed at commit 7b5fbff). All timing is at the SS corner (0.63 V, 100 C) for setup and
+`signoff` run (run 025) on that layout, judged at commit 178bd85, with
+flat timing, the scan simulation and the measurements on the same
+databases. All timing is at the SS corner (0.63 V, 100 C) for setup and
 the FF corner for hold, with 5% OCV and the stated uncertainties. The SRAMs
 have a typical view only, derated by 10%, so every figure through them is
 an estimate.
 
 | Target | Limit | tcr_lane | tcr_top | Run |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | not signed off; run 024 unfinished (DRC still running), with slack and electrical open | runs/012, runs/021, runs/024 |
-| core_clk setup at 1.25 ns, func | 0 ns | +0.129 ns | -0.037 ns at SS, 2 endpoints (core registers into the AHB read data) | runs/012, runs/024 |
-| hold, func | 0 ns | +0.005 ns (FF) | -0.021 ns at FF, 271 endpoints, most into the partitions; shift -0.121 ns from `hresetn` | runs/012, runs/024 |
-| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | partition skew 64 ps at SS | clocks check passes, clock-pin slew included (run 024); top registers 561 to 619 ps at SS, 352 to 396 ps at FF on the previous layout (run 020) | runs/020, runs/024 |
-| flat timing across the hierarchy | met | partition alone: met in func and shift at SS, TT and FF | inside the copies met at every corner; crossing hold -0.031 ns at FF (2,661 endpoints); top setup -0.256 ns at SS (MISS) | runs/020 |
-| signal slew and capacitance | Liberty's and the SDC's limits | pass | 46 pins over the slew limit on the raw-trace slices, none over capacitance (MISS) | runs/024 |
-| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.37% VSS (estimate) | 0.52% VDD, 0.56% VSS (estimate) | runs/012, runs/024 |
-| DRC and LVS | no error class beyond a stock block's | pass (DRC on 36 of 154 windows; LVS on metal) | LVS on metal passes (run 024); DRC passed on the previous layout (run 020) and had not finished on this one | runs/012, runs/020, runs/024 |
-| scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of 678 to 679 and the hclk chain of 126; every chain of the die shifts | runs/013, runs/020 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, open on slack and electrical (`record` failed only on its stale pending row, since removed) | runs/012, runs/021, runs/025 |
+| core_clk setup at 1.25 ns, func | 0 ns | +0.129 ns | -0.037 ns at SS, 2 endpoints (core registers into the AHB read data) (MISS) | runs/012, runs/025 |
+| hold, func | 0 ns | +0.005 ns (FF) | -0.021 ns at FF, 271 endpoints, most into the partitions; shift -0.121 ns from `hresetn` (MISS) | runs/012, runs/025 |
+| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | partition skew 64 ps at SS | clocks check passes, clock-pin slew included; top registers 532 to 638 ps at SS, 355 to 411 ps at FF | runs/025 |
+| flat timing across the hierarchy | met | partition alone: met in func and shift at SS, TT and FF | inside the copies met at every corner; top setup -0.037 ns at SS; crossing hold -0.029 ns at FF (1,180 endpoints); shift hold -0.121 ns (MISS) | runs/025 |
+| signal slew and capacitance | Liberty's and the SDC's limits | pass | 46 pins over the slew limit on the raw-trace slices, none over capacitance (MISS) | runs/025 |
+| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.37% VSS (estimate) | 0.52% VDD, 0.56% VSS (estimate) | runs/012, runs/025 |
+| DRC and LVS | no error class beyond a stock block's | pass (DRC on 36 of 154 windows; LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/012, runs/025 |
+| scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of 678 to 679 and the hclk chain of 126; every chain of the die shifts | runs/013, runs/025 |
 | partition utilization | 53% at RTL freeze | 52.9% (54.8% routed) | | runs/009, runs/015 |
-| channels | at most 12 um | | 11.988 um | runs/020 |
-| SLVT share | at most 35% of cells | 6.5% | 3.5% (5.8% for the die) | runs/012, runs/020 |
-| placed instances | about 210,000 | 23,331 cells | 51,821 in the top; 238,517 in all without fill, decap and taps (MISS) | runs/020 |
+| channels | at most 12 um | | 11.988 um | runs/025 |
+| SLVT share | at most 35% of cells | 6.5% | 3.7% (5.9% for the die) | runs/012, runs/025 |
+| placed instances | about 210,000 | 23,331 cells | 51,913 in the top; 238,609 in all without fill, decap and taps (MISS) | runs/025 |
 | merge_per_cycle | at least 1.0 | | 1.000 | tcr_top bench, test=workload |
 | lookup_latency_cycles | at most 8 | | 7 | tcr_top bench |
 | fifo_read_latency_cycles | at most 1 | 1 | | tcr_lane bench, test=fifo |
@@ -77,56 +76,56 @@ Closed:
 - `tcr_top` is routed to GDS on the partition's views with no router
   violations and no global-route overflow (run 023). Its `core_clk` trunk
   is built by script (`flow/common/clock_trunk.tcl`) and its sub-trees
-  balanced by delay chains (`flow/common/clock_balance.tcl`); port-register
-  skew and clock-pin slew pass in sign-off (run 024). Every scan chain of
-  the die shifts in simulation on the previous layout (run 020), the top's
-  17 `core_clk` chains at 678 to 679 flops.
+  balanced by delay chains (`flow/common/clock_balance.tcl`). Its whole
+  `signoff` run (run 025) passes DRC, LVS, `levels`, `clocks` (port-register
+  skew and clock-pin slew) and the static drop, and recorded its figures.
+  Every scan chain of the die shifts in simulation on this layout, the
+  top's 17 `core_clk` chains at 678 to 679 flops.
+- `make signoff` has run from a clean clone (commit 972f311, run 022) and
+  built, judged and checked both levels. The session's end stopped its
+  last step, the mutant proofs, which then passed when run again alone in
+  the same clone.
 
 Open:
 
-- `tcr_top` is not signed off. The top was rebuilt with the fixes that
-  run 020's misses called for (commit 114da8b, run 023): the time-base
-  pins stand level with the band, the channels are closed to cells during
-  placement, the partitions' clock pins lead by 274 ps, setup repair keeps
-  a 60 ps margin, `test_mode` is repaired, the reset pins keep their hold
-  check and long `hclk` leaves are split. Its whole run (run 024) did not
-  finish in the session: DRC was still running, so there is no verdict,
-  and `record` still holds run 018's figures. Setup misses by 0.037 ns at SS on 2 endpoints (run 020:
-  0.217 ns on 173), hold by 0.021 ns at FF on 271 endpoints, most of them
-  the top's registers into the partitions' inputs, shift hold by 0.121 ns
-  from `hresetn` (a path that exists only with `test_mode` high, which the
-  flow's repair does not see), and signal slew at 46 pins on the
-  raw-trace slices. Clock slew and capacitance now pass. Each miss stands
-  in `signoff/pending` with its figure.
-- Flat timing, the scan shift simulation and the measurements have not run
-  on the run 023 layout. On the previous layout (run 020) flat timing put
-  the partitions' registers 46 ps after the top's, which the new clock
-  lead is meant to remove.
+- `tcr_top` is not signed off (run 025, SIGNOFF FAIL). Setup misses by
+  0.037 ns at SS on 2 endpoints, hold by 0.021 ns at FF on 271 endpoints,
+  most of them the top's registers into the partitions' inputs, shift
+  hold by 0.121 ns from `hresetn`, and signal slew at 46 pins on the
+  raw-trace slices. Each miss stands in `signoff/pending` with its figure.
+  All of them met at global route. The global-route estimate puts 7 to
+  45% too little capacitance on M4, M6 and M7, more on the long wires, and the
+  trunk to the partitions' clock pins carries 24% more than estimated
+  while the registers' sub-trees carry less. The flow's SDC also gave the
+  reset pins no minimum input delay, so they had no hold check.
+- Flat timing on the same layout misses crossing hold by 0.029 ns at FF
+  on 1,180 endpoints, more than sign-off finds through the partitions'
+  Liberty views, and puts the partitions' registers 30 ps after the top's
+  at SS (run 020: 46 ps).
 - No ECO has been completed on a routed level. `make tcr_top-eco` and
   `make tcr_lane-eco` (`flow/common/eco.tcl`) now route again only the
   nets that repair touched, reading the final report's SPEF, but on a
   copy of the routed partition the detailed route stopped in its third
   pass on a pin of an untouched net left without an access point
   (DRT-1231), with 708 violations after the second.
-- The placed total is 238,517 instances without fill, decap and taps,
-  over the 210,000 planned: the top's own logic alone is 51,821 routed
+- The placed total is 238,609 instances without fill, decap and taps,
+  over the 210,000 planned: the top's own logic alone is 51,913 routed
   instances against the plan's 17,000 cells, because the merge tree and
   the per-partition stages are far larger than estimated.
 - The partition was laid out while its lane inputs had a 300 ps budget
   and was signed off with the 600 ps that the top actually leaves; a
   rebuild by `make signoff` uses 600 ps throughout. Its hold margin at FF
   is 5 ps, and flat timing puts the copies' own hold at +0.005 ns at FF
-  with no violator (run 020).
-- `make signoff` ran from a clean clone of commit 972f311 (run 022),
-  before the fixes above. It built both levels to GDS (the partition in
-  68 minutes, the top in 3 h 14 min). The rebuilt partition differs from
-  run 012's layout, which was built with the older 300 ps lane budget, and
-  misses hold by 0.004 ns at FF on 3 `cfg_timeout` endpoints, so it is
-  SIGNOFF FAIL (slack, record), and the top fails `levels` on it. The
-  top's sign-off repeated run 020's misses (setup -0.291 ns at SS, hold
-  -0.019 ns at FF), DRC and LVS passed, both scan simulations passed,
-  flat timing and the instance totals failed as before, and the mutant
-  proofs were still running at the last commit.
+  with no violator (run 025).
+- The partition that `make signoff` rebuilds from a clean clone (run 022)
+  differs from run 012's layout, which was built with the older 300 ps
+  lane budget. It misses hold by 0.004 ns at FF on 3 `cfg_timeout`
+  endpoints, so it is SIGNOFF FAIL (slack, record), and the top fails
+  `levels` on it. A flow hold margin of 25 ps instead of 10 ps is no cure
+  (run 026): the clock-tree stage then wanted 4,923 endpoints repaired and
+  stopped at the resizer's buffer limit. The whole command takes longer than a
+  session (7 h 12 min to its last step), so its end-to-end run has not
+  been seen in one piece.
 
 
 ## Using the repository
