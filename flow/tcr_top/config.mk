@@ -145,11 +145,19 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 0
 # Paths that stay in the band met at global route and missed by up to
 # 60 ps once routed and extracted (run 020), so every setup repair of the
-# flow aims that far above zero. Slew and capacitance repair keep 15% in
-# hand for the same reason.
+# flow aims that far above zero. Capacitance repair keeps 15% in hand for
+# the same reason. Slew repair keeps 25%, because the raw-trace slices
+# still missed by up to 38% with 15% (run 023), and even with the raised M7
+# capacitance of wire_rc.tcl their estimate stays about 21% low.
 export SETUP_SLACK_MARGIN = 60
-export SLEW_MARGIN = 15
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 15
+# Hold into the partitions missed by 24 ps after a 10 ps margin at global
+# route (run 023), so those paths get 30 ps more (func.sdc).
+export PARTITION_HOLD_GUARD = 30
+
+# Estimate M4, M6 and M7 as extracted
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/../common/pre_route_fill.tcl
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl

@@ -14,4 +14,9 @@ if {$renamed > 0} {
   error "eco: $renamed nets are named as instances, run make tcr_top-net-names first"
 }
 
+# Drop the partitions' hold guard
+# The guard stands in for the global route's error on the clock trunk, and
+# the ECO times the extracted wires.
+unset -nocomplain ::env(PARTITION_HOLD_GUARD)
+
 source $::env(COMMON_DIR)/eco.tcl

@@ -8,6 +8,17 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty 120 [get_clocks hclk]
 
+# Hold guard at the partitions' inputs
+# Global route estimates the trunk to the partitions' clock pins 24% light
+# and the registers' sub-trees 14 to 19% heavy, so hold into the
+# partitions read 34 ps better there than once routed (run 023: +10 ps at
+# global route, -24 ps extracted). The flow repairs those paths against
+# PARTITION_HOLD_GUARD ps more hold uncertainty at the partitions' clock
+# pins. Sign-off reads this file without the setting.
+if {[info exists ::env(PARTITION_HOLD_GUARD)]} {
+  set_clock_uncertainty -hold [expr {8 + $::env(PARTITION_HOLD_GUARD)}] [get_pins {g_lane[*].u_lane/core_clk}]
+}
+
 # Scan controls held off
 # The implementation flow sets SCAN_CONTROLS_FREE and leaves both controls
 # free, so that it also repairs hold on the shift paths and slew on the
@@ -103,12 +114,18 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[81]}]
 # Each reset pin is asserted at any time and enters a two-flop synchroniser
 # of its own domain. The bound of one core_clk period keeps the pin to first
 # stage delay inside the window the synchroniser resolves.
-# The hold check stays although a synchroniser needs none. In shift the
-# pins bypass the synchronisers and are timed as ordinary inputs, and the
-# flow repairs hold in this mode only (run 020 missed shift hold by 121 ps
-# from hresetn).
 set reset_ports [get_ports {core_rst_n hresetn}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
+
+# Reset pins in shift
+# With test_mode high the pins bypass the synchronisers and shift times
+# them as ordinary inputs. A max delay alone gives them no hold check, so
+# the flow also takes the shift mode's minimum input delays, and repairs
+# hold from the pins (runs 020 and 024 missed it by 121 ps from hresetn).
+if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
+  set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+}
 
 # Register handshake between hclk and core_clk
 # Only the request and acknowledge levels cross into two-flop
