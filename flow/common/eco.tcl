@@ -23,13 +23,11 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
 # Read the final report's extraction
-# Extraction in this session would rewrite every wire in its own order
-# (1.05 million wire codes down to 0.2 million on tcr_lane), and the kept
-# wires then short and break minimum area by the thousand in the detailed
-# route. The final report extracts after it has written the database, so
-# its SPEF is used instead, read for each corner because one read left the
-# fast corner's hold 6 ps off sign-off. Each net is reduced as it is read,
-# so that the resizer finds its model and does not estimate the net again.
+# The final report extracts after it has written the database, so its SPEF
+# matches the wires loaded here. It is read for each corner because one
+# read left the fast corner's hold 6 ps off sign-off. Each net is reduced as
+# it is read, so that the resizer finds its model and does not estimate the
+# net again.
 set spef $::env(RESULTS_DIR)/6_final.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/6_final.odb]} {
   error "eco: $spef is missing or older than 6_final.odb, run the final report again"
@@ -154,30 +152,27 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched"
 
-# Route again only the touched nets
-# The router reads the guides of every net in the database and assigns
-# tracks to all of them, even to a net that keeps its wires, so the kept
-# nets lose their guides and the touched nets lose their wires. A net with
-# wires and no guides is left alone in the first passes and only repaired
-# where a violation lies on it.
-set guided 0
+# Route every signal net again
+# A kept wire can end on a wide M2 pin (SE and SI of the scan flops) away
+# from the access points that this session finds. When search and repair
+# rips up such a net in a worker whose box holds the wire end but none of
+# the pin's access points, the router stops with DRT-1231, even far from
+# any new cell. Every signal wire is therefore removed, and every net is
+# routed from its guides as in the flow's own detailed route.
+set routed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[dict exists $touched [$net getName]]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    if {[llength [$net getGuides]] == 0 &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "eco: touched net [$net getName] has no global route"
-    }
-    incr guided
-  } else {
-    $net clearGuides
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
+  if {[llength [$net getGuides]] == 0 &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "eco: net [$net getName] has no global route"
+  }
+  incr routed
 }
-puts "eco: $guided nets keep guides and are routed again"
+puts "eco: $routed nets are routed again"
 
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -187,11 +182,6 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# Route with the router's own schedule
-# Pin access is worked out again here, and a pin of an untouched net beside
-# a new cell can be left without an access point. The router then stops
-# with DRT-1231 (tcr_lane at a 20 ps hold margin, third pass), and that
-# net has to be routed again as well.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt {*}$arguments -verbose 1
 
 # Check the route

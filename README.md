@@ -102,12 +102,12 @@ Open:
   on 1,180 endpoints, more than sign-off finds through the partitions'
   Liberty views, and puts the partitions' registers 30 ps after the top's
   at SS (run 020: 46 ps).
-- No ECO has been completed on a routed level. `make tcr_top-eco` and
-  `make tcr_lane-eco` (`flow/common/eco.tcl`) now route again only the
-  nets that repair touched, reading the final report's SPEF, but on a
-  copy of the routed partition the detailed route stopped in its third
-  pass on a pin of an untouched net left without an access point
-  (DRT-1231), with 708 violations after the second.
+- The ECO stage (`make tcr_lane-eco`, `make tcr_top-eco`) now converges
+  on the partition: one round on a copy of run 022's partition repaired
+  hold and left no routing violation, and sign-off then passed slack,
+  electrical and DRC (run 028). The round re-routes every net, since kept
+  wires stopped the router (DRT-1231), so on the top it costs a full
+  detailed route. It has not run on the top.
 - The placed total is 238,609 instances without fill, decap and taps,
   over the 210,000 planned: the top's own logic alone is 51,913 routed
   instances against the plan's 17,000 cells, because the merge tree and
@@ -143,7 +143,7 @@ The Murphi models need the Debian package `rumur`.
 | `make signoff` | every level from synthesis to GDS, the partition's hand-off views, `signoff` on both levels, and the project's own checks (scan shift simulation of both levels, four-state reset check, flat timing, measurements, mutant proofs); it takes hours and runs outside CI |
 | `make tcr_lane-final`, `make tcr_lane-views` | the partition to GDS, and its LEF abstract and SS, TT and FF timing views, each corner in a session of its own |
 | `make tcr_top-final` | the top to GDS on the partition's views |
-| `make tcr_top-eco`, `make tcr_lane-eco` | one ECO round on a routed level (repair against the final report's extraction, route again of the touched nets), then the final report and GDS again; not yet converging |
+| `make tcr_top-eco`, `make tcr_lane-eco` | one ECO round on a routed level (repair against the final report's extraction with every existing cell locked, then detailed route of every net again), then the final report and GDS again |
 | `make tcr_top-net-names` | renames the nets that a database built before commit d93dfc4 named as their buffers, then the final report and GDS again |
 | `scripts/flat_timing.sh` | flat timing of the top with both netlists and every copy's SPEF, one corner a session |
 | `scripts/measure.sh` | utilization, channels, SLVT share, clock insertion and skew, instance counts |
