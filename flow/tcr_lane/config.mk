@@ -37,6 +37,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Hold guard
+# The inputs' hold is repaired 15 ps beyond the shared margin (func.sdc).
+# A margin of 25 ps on every endpoint instead left 4,923 endpoints to
+# repair at the tree stage, which stopped at the buffer limit (run 026).
+export INPUT_HOLD_GUARD = 15
+
 # Clock tree
 # The SRAM clock pins hang on the register tree, each behind a buffer of its
 # own, ahead of the registers. Without a lead the SRAM inputs missed hold at

@@ -83,3 +83,13 @@ set_input_delay {*}$outside -min 0 $north_inputs
 set north_outputs [get_ports {dq_head* dq_bank* dq_lookup dq_heartbeat dq_valid lk_credit rec_data* rec_valid}]
 set_output_delay {*}$outside -max 400 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
+
+# Hold guard at the inputs
+# The flow's estimate put the inputs' hold about 14 ps above what sign-off
+# found once routed (run 022: -4 ps at FF on cfg_timeout after a 10 ps
+# margin), so the flow repairs them against INPUT_HOLD_GUARD ps of earlier
+# arrival. Sign-off and the hand-off views read this file without it.
+if {[info exists ::env(INPUT_HOLD_GUARD)] && ![info exists ::env(TIMING_MODEL)]} {
+  set guard [expr {-$::env(INPUT_HOLD_GUARD)}]
+  set_input_delay {*}$outside -min $guard [concat $lane_inputs $south_inputs $north_inputs]
+}

@@ -14,9 +14,9 @@ if {$renamed > 0} {
   error "eco: $renamed nets are named as instances, run make tcr_top-net-names first"
 }
 
-# Drop the partitions' hold guard
-# The guard stands in for the global route's error on the clock trunk, and
-# the ECO times the extracted wires.
-unset -nocomplain ::env(PARTITION_HOLD_GUARD)
+# Take off the partitions' hold guard
+# The final stage's SDC carries it at the partitions' clock pins, and
+# reading func.sdc again without the setting does not remove it.
+unset_clock_uncertainty -hold [get_pins {g_lane[*].u_lane/core_clk}]
 
 source $::env(COMMON_DIR)/eco.tcl

@@ -123,9 +123,13 @@ Open:
   endpoints, so it is SIGNOFF FAIL (slack, record), and the top fails
   `levels` on it. A flow hold margin of 25 ps instead of 10 ps is no cure
   (run 026): the clock-tree stage then wanted 4,923 endpoints repaired and
-  stopped at the resizer's buffer limit. The whole command takes longer than a
-  session (7 h 12 min to its last step), so its end-to-end run has not
-  been seen in one piece.
+  stopped at the resizer's buffer limit. The flow now repairs the
+  partition's inputs against a 15 ps guard instead, and a partition rebuilt
+  that way from a clean clone passes every sign-off check but `record`,
+  which holds run 012's figures (run 029). That partition is not yet the
+  partition of record, and no top has been built on its views. The whole
+  `make signoff` takes longer than a session (7 h 12 min to its last step
+  in run 022), so its end-to-end run has not been seen in one piece.
 
 
 ## Using the repository
