@@ -138,6 +138,20 @@ Liberty views. The partitions' registers sit 30 ps after the top's at SS
 and 24 ps at FF (run 020: 46 and 37 ps), so the larger clock lead of run
 023 moved them only part of the way.
 
+The worst path of each failing class (``build/flat/tcr_top/MODE_CORNER``,
+``setup.rpt`` and ``hold.rpt``):
+
+.. code-block:: text
+
+   func SS, top setup, -36.9 ps
+     u_core_regs.lane_q[0]_reg (clock at 671.7 ps, behind 7 balance buffers)
+       -> three buffers across the band -> ack_rdata[6]_reg/D
+   func FF, crossing hold, -29.3 ps
+     g_lookup[6].u_lookup.lk_desc[102]_reg (clock at 332.1 ps, data at 418.8 ps)
+       -> g_lane[6].u_lane/u_ctx_bank.g_queue[2].entry[18]_reg (clock at 442.6 ps)
+   shift FF, top hold, -120.8 ps
+     hresetn -> u_ahb_reset.u_sync.meta_reg/D
+
 Scan shift
 ----------
 
