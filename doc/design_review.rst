@@ -92,7 +92,9 @@ First review
        run 019, the rebuilt top with its hand-built clock trunk: no
        overflow, 24.3% of M4 and 24.2% of M6 in all (no cut count taken);
        run 023, with the channels closed to cells: no overflow, 24.5% of
-       M4 and 23.8% of M6 in all (no cut count taken)
+       M4 and 23.8% of M6 in all (no cut count taken); run 027, with the
+       estimates raised on M4, M6 and M7: no overflow, 24.2% of M4 and
+       24.8% of M6 in all (no cut count taken)
    * - R9
      - At 1.6 W/mm\ :sup:`2` over the partition row the top's drop is 2.7%,
        over a 2% share.
@@ -114,7 +116,9 @@ First review
        the rebuilt top in sign-off: 0.73% (VDD) and 0.76% (VSS), map in
        ``runs/020-top-drop-vdd.png`` (estimate); runs 024 and 025, the
        top with closed channels: 0.52% (VDD) and 0.56% (VSS), map in
-       ``runs/025-top-drop-vdd.png`` (estimate)
+       ``runs/025-top-drop-vdd.png`` (estimate); run 030, the top of run
+       027: 0.52% (VDD) and 0.54% (VSS), map in
+       ``runs/030-top-drop-vdd.png`` (estimate)
    * - R10
      - ``HIST_BINS`` set from synthesized cells misses the placed instance
        target, because hold, clock and repair buffers come later.
@@ -130,7 +134,9 @@ First review
        the rebuilt top after hold repair: 51,821 in the top and 238,517
        in all, over the 210,000 planned; run 025, the top with closed
        channels: 51,913 in the top and 238,609 in all, over the 210,000
-       planned
+       planned; run 030, the top of run 027 with its hold guard at the
+       partitions' pins: 53,967 in the top and 240,663 in all, over the
+       210,000 planned
    * - R11
      - A 105 x 130 um partition cannot hold 24,000 cells at 53%.
      - moderate

@@ -9,9 +9,9 @@ and a latency histogram. The block is built in ASAP7 at 800 MHz as one top
 level, `tcr_top`, around eight copies of the partition `tcr_lane`, each with
 six `fakeram_256x64` macros (48 in all).
 
-![tcr_top routed, run 023](runs/023-top-routed.png)
+![tcr_top routed, run 027](runs/027-top-routed.png)
 
-The routed top level (run 023): the eight partitions in one row, the north
+The routed top level (run 027): the eight partitions in one row, the north
 band with the merge tree above them, the south strip below, and the
 AHB-Lite block at the west end. The routed partition (run 012) is in
 `runs/012-lane-routed.png`: the six SRAMs stand at the west and east edges
@@ -21,29 +21,29 @@ with their pin edges facing the logic between them.
 
 The partition's figures come from its whole `signoff` run (run 012) on the
 layout that the flow built at commit 2140399, judged at commit 3913605. The
-top's come from run 023 (built at commit 114da8b) and its whole
-`signoff` run (run 025) on that layout, judged at commit 178bd85, with
-flat timing, the scan simulation and the measurements on the same
-databases. All timing is at the SS corner (0.63 V, 100 C) for setup and
+top's come from run 027 (built with the top's scripts of commit 803217f)
+and its whole `signoff` run (run 030) on that layout, judged at commit
+eeb67a6, with flat timing, the scan simulation and the measurements on
+the same databases. All timing is at the SS corner (0.63 V, 100 C) for setup and
 the FF corner for hold, with 5% OCV and the stated uncertainties. The SRAMs
 have a typical view only, derated by 10%, so every figure through them is
 an estimate.
 
 | Target | Limit | tcr_lane | tcr_top | Run |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, open on slack and electrical (`record` failed only on its stale pending row, since removed) | runs/012, runs/021, runs/025 |
-| core_clk setup at 1.25 ns, func | 0 ns | +0.129 ns | -0.037 ns at SS, 2 endpoints (core registers into the AHB read data) (MISS) | runs/012, runs/025 |
-| hold, func | 0 ns | +0.005 ns (FF) | -0.021 ns at FF, 271 endpoints, most into the partitions; shift -0.121 ns from `hresetn` (MISS) | runs/012, runs/025 |
-| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | partition skew 64 ps at SS | clocks check passes, clock-pin slew included; top registers 532 to 638 ps at SS, 355 to 411 ps at FF | runs/025 |
-| flat timing across the hierarchy | met | partition alone: met in func and shift at SS, TT and FF | inside the copies met at every corner; top setup -0.037 ns at SS; crossing hold -0.029 ns at FF (1,180 endpoints); shift hold -0.121 ns (MISS) | runs/025 |
-| signal slew and capacitance | Liberty's and the SDC's limits | pass | 46 pins over the slew limit on the raw-trace slices, none over capacitance (MISS) | runs/025 |
-| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.37% VSS (estimate) | 0.52% VDD, 0.56% VSS (estimate) | runs/012, runs/025 |
-| DRC and LVS | no error class beyond a stock block's | pass (DRC on 36 of 154 windows; LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/012, runs/025 |
-| scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of 678 to 679 and the hclk chain of 126; every chain of the die shifts | runs/013, runs/025 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, on slack and electrical | runs/012, runs/021, runs/030 |
+| core_clk setup at 1.25 ns, func | 0 ns | +0.129 ns | +0.016 ns at SS | runs/012, runs/030 |
+| hold, func and shift | 0 ns | +0.005 ns (FF) | -0.007 ns at FF, 89 endpoints inside the merge tree, in func and shift alike (MISS) | runs/012, runs/030 |
+| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | partition skew 64 ps at SS | clocks check passes, clock-pin slew included; top registers 519 to 651 ps at SS, 350 to 419 ps at FF | runs/030 |
+| flat timing across the hierarchy | met | partition alone: met in func and shift at SS, TT and FF | setup met at every corner (crossing +0.001 ns at SS); hold at FF -0.007 ns in the top (89 endpoints) and -0.003 ns across the boundary (41) (MISS) | runs/030 |
+| signal slew and capacitance | Liberty's and the SDC's limits | pass | 8 pins over the slew limit, worst 0.403 ns against 0.32 ns, on the raw-trace slices and three placement buffers; none over capacitance (MISS) | runs/030 |
+| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.37% VSS (estimate) | 0.52% VDD, 0.54% VSS (estimate) | runs/012, runs/030 |
+| DRC and LVS | no error class beyond a stock block's | pass (DRC on 36 of 154 windows; LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/012, runs/030 |
+| scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of 678 to 679 and the hclk chain of 126; every chain of the die shifts | runs/013, runs/030 |
 | partition utilization | 53% at RTL freeze | 52.9% (54.8% routed) | | runs/009, runs/015 |
-| channels | at most 12 um | | 11.988 um | runs/025 |
-| SLVT share | at most 35% of cells | 6.5% | 3.7% (5.9% for the die) | runs/012, runs/025 |
-| placed instances | about 210,000 | 23,331 cells | 51,913 in the top; 238,609 in all without fill, decap and taps (MISS) | runs/025 |
+| channels | at most 12 um | | 11.988 um | runs/030 |
+| SLVT share | at most 35% of cells | 6.5% | 3.6% (5.9% for the die) | runs/012, runs/030 |
+| placed instances | about 210,000 | 23,331 cells | 53,967 in the top; 240,663 in all without fill, decap and taps (MISS) | runs/030 |
 | merge_per_cycle | at least 1.0 | | 1.000 | tcr_top bench, test=workload |
 | lookup_latency_cycles | at most 8 | | 7 | tcr_top bench |
 | fifo_read_latency_cycles | at most 1 | 1 | | tcr_lane bench, test=fifo |
@@ -74,13 +74,16 @@ Closed:
   021). Its scan chains shift in simulation (run 013), and its flat
   timing alone meets every mode and corner (run 015).
 - `tcr_top` is routed to GDS on the partition's views with no router
-  violations and no global-route overflow (run 023). Its `core_clk` trunk
+  violations and no global-route overflow (run 027). Its `core_clk` trunk
   is built by script (`flow/common/clock_trunk.tcl`) and its sub-trees
-  balanced by delay chains (`flow/common/clock_balance.tcl`). Its whole
-  `signoff` run (run 025) passes DRC, LVS, `levels`, `clocks` (port-register
-  skew and clock-pin slew) and the static drop, and recorded its figures.
-  Every scan chain of the die shifts in simulation on this layout, the
-  top's 17 `core_clk` chains at 678 to 679 flops.
+  balanced by delay chains (`flow/common/clock_balance.tcl`). The flow
+  estimates M4, M6 and M7 with the capacitance that extraction of the
+  previous layout gave (`flow/tcr_top/wire_rc.tcl`), and repairs hold into
+  the partitions against a 30 ps guard. Its whole `signoff` run (run 030)
+  passes setup at every corner, DRC, LVS, `levels`, `clocks`
+  (port-register skew and clock-pin slew) and the static drop, and
+  recorded its figures. Every scan chain of the die shifts in simulation
+  on this layout, the top's 17 `core_clk` chains at 678 to 679 flops.
 - `make signoff` has run from a clean clone (commit 972f311, run 022) and
   built, judged and checked both levels. The session's end stopped its
   last step, the mutant proofs, which then passed when run again alone in
@@ -88,35 +91,30 @@ Closed:
 
 Open:
 
-- `tcr_top` is not signed off (run 025, SIGNOFF FAIL). Setup misses by
-  0.037 ns at SS on 2 endpoints, hold by 0.021 ns at FF on 271 endpoints,
-  most of them the top's registers into the partitions' inputs, shift
-  hold by 0.121 ns from `hresetn`, and signal slew at 46 pins on the
-  raw-trace slices. Each miss stands in `signoff/pending` with its figure.
-  All of them met at global route. The global-route estimate puts 7 to
-  45% too little capacitance on M4, M6 and M7, more on the long wires, and the
-  trunk to the partitions' clock pins carries 24% more than estimated
-  while the registers' sub-trees carry less. The flow's SDC also gave the
-  reset pins no minimum input delay, so they had no hold check.
-- Flat timing on the same layout misses crossing hold by 0.029 ns at FF
-  on 1,180 endpoints, more than sign-off finds through the partitions'
-  Liberty views, and puts the partitions' registers 30 ps after the top's
-  at SS (run 020: 46 ps).
-- The ECO stage (`make tcr_lane-eco`, `make tcr_top-eco`) now converges
-  on the partition: one round on a copy of run 022's partition repaired
-  hold and left no routing violation, and sign-off then passed slack,
-  electrical and DRC (run 028). The round re-routes every net, since kept
-  wires stopped the router (DRT-1231), so on the top it costs a full
-  detailed route. It has not run on the top.
-- The placed total is 238,609 instances without fill, decap and taps,
-  over the 210,000 planned: the top's own logic alone is 51,913 routed
+- `tcr_top` is not signed off (run 030, SIGNOFF OPEN). Hold misses by
+  0.007 ns at FF on 89 endpoints, the top's own register pairs in the
+  merge tree, in func and shift alike, and signal slew at 8 pins, worst
+  0.403 ns against 0.32 ns, on the raw-trace slices. Each miss stands in
+  `signoff/pending` with its figure. Flat timing finds the same hold miss
+  and 41 crossing endpoints short by up to 0.003 ns at FF. On the
+  previous layout (run 025) setup missed by 0.037 ns, hold by 0.021 ns
+  into the partitions and shift hold by 0.121 ns from `hresetn`.
+- The ECO stage (`make tcr_lane-eco`, `make tcr_top-eco`) repairs such
+  misses against the extracted wires. One round on a copy of run 022's
+  partition repaired hold and left no routing violation, and sign-off then
+  passed slack, electrical and DRC (run 028). The round re-routes every
+  net, since kept wires stopped the router (DRT-1231), so on the top it
+  costs a full detailed route (about 1 h 30 min and 30 GB). It has not run
+  on the top.
+- The placed total is 240,663 instances without fill, decap and taps,
+  over the 210,000 planned: the top's own logic alone is 53,967 routed
   instances against the plan's 17,000 cells, because the merge tree and
   the per-partition stages are far larger than estimated.
 - The partition was laid out while its lane inputs had a 300 ps budget
   and was signed off with the 600 ps that the top actually leaves; a
   rebuild by `make signoff` uses 600 ps throughout. Its hold margin at FF
   is 5 ps, and flat timing puts the copies' own hold at +0.005 ns at FF
-  with no violator (run 025).
+  with no violator (run 030).
 - The partition that `make signoff` rebuilds from a clean clone (run 022)
   differs from run 012's layout, which was built with the older 300 ps
   lane budget. It misses hold by 0.004 ns at FF on 3 `cfg_timeout`
@@ -127,7 +125,8 @@ Open:
   partition's inputs against a 15 ps guard instead, and a partition rebuilt
   that way from a clean clone passes every sign-off check but `record`,
   which holds run 012's figures (run 029). That partition is not yet the
-  partition of record, and no top has been built on its views. The whole
+  partition of record, and no top has been built on its views, so the
+  top of run 027 is not what a clean rebuild makes. The whole
   `make signoff` takes longer than a session (7 h 12 min to its last step
   in run 022), so its end-to-end run has not been seen in one piece.
 
