@@ -38,3 +38,4 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 033,2026-12-25,tcr_top,final,0.016,0.000,,0,0,,,top rebuilt from synthesis at b80274c on the views of the partition of record (run 029) with the merge tree hold guard (15 ps) and the partition guard (35 ps) in the flow only: tree stage 3933 hold endpoints and 6313 buffers; GR no overflow setup +0.030 hold +0.010 with guards; DR clean in 1 h 08 min at 12 threads (27.3 GB); whole layout 2 h 41 min; signoff slack and electrical before the ECO: setup -0.022 ns (2 AHB read endpoints) hold -0.00007 ns (1 scan path) 2 slew pins (0.341 ns); flat hold at FF crossing +0.004 inside +0.007 (first attempt with a 25 ps margin everywhere stalled at the tree stage: 12284 endpoints; 9770 buffers)
 037,2026-12-25,tcr_top,eco,0.003,0.000,0.013,0,0,,8861,one ECO round on run 033 with the scripts of 7132ba3 (repair against the final extraction; every net routed again): 18 slew buffers; 2 setup endpoints resized; 89 hold buffers; DR 0 violations after 8 passes; 1 h 29 min at 12 threads (29.2 GB); one added wire buffer (wire15725) now misses slew at 0.363 ns
 038,2026-12-25,tcr_top,signoff,0.003,0.000,0.013,0,0,,8861,whole top signoff of run 033 after the ECO round (run 037) with --record at -j 8 (51 min): SIGNOFF OPEN on electrical only (1 slew pin wire15725/A 0.363 ns); setup +0.003 ns; hold +0.013 ns; DRC LVS levels clocks ir (0.54%/0.55%) goals mutants and 23 more pass; flat timing PASS (hold inside +0.007 crossing +0.007 top +0.013); scan shift PASS on both levels; measures PASS (57812 top; 246988 in all); make formal PASS; make handoff 299 s
+039,2026-12-26,tcr_top,final,0.048,0.000,,0,0,,,top from run 033's tree database with the raw-trace step hooked before global route (864 repeaters; 480 slice repair buffers removed): GR slew repairs 666 to 362; buffers 960 to 482; setup endpoints 703 to 389; hold endpoints 622 to 148; no overflow; setup +0.061 hold +0.010 with guards; GR 16 min (30 before); DR clean in 1 h 05 min at 12 threads (27.6 GB); final 8 min; 4 slew pins on placement buffers in the final report (none on a slice)

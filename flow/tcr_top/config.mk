@@ -168,6 +168,12 @@ export TREE_HOLD_GUARD = 15
 # in run 027 (func.sdc).
 export PARTITION_HOLD_GUARD = 35
 
+# Raw-trace slices
+# Each slice climbs the channel east of its partition on three BUFx8
+# repeaters, spaced from the extracted M7 resistance and capacitance at SS
+# (run 036). The step runs once the tree is built and before global route.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/raw_trace.tcl
+
 # Estimate M4, M6 and M7 as extracted
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
 export ENABLE_RESISTANCE_AWARE = 1
