@@ -87,13 +87,20 @@ tcr_lane_early_out = $(flow_repo)/build/flow/so_early
 $(eval $(call level_targets,tcr_lane))
 
 # One ECO round on the routed partition against the final report's
-# extracted wires, then the final report and GDS again. Each run of it is
-# one more round on the final database.
+# extracted wires: repair (eco.tcl), route the touched nets (eco_route.sh),
+# then the final report and GDS again. A partition that passes every class
+# of the round on its extraction gets no round (6_0_eco_clean.txt), and its
+# final database stands. Each run of it is one more round on the final
+# database.
 .PHONY: tcr_lane-eco
 tcr_lane-eco: tcr_lane-final
 	$(tcr_lane_orfs) DONT_USE_CELLS="$(layout_dont_use)" run \
 	  RUN_SCRIPT=$(flow_repo)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	rm -f $(tcr_lane_work)/$(tcr_lane_results)/6_final.odb $(tcr_lane_work)/$(tcr_lane_results)/6_final.gds
-	$(tcr_lane_orfs) DONT_USE_CELLS="$(layout_dont_use)" do-6_report do-gds
+	if [ ! -f $(tcr_lane_work)/$(tcr_lane_results)/6_0_eco_clean.txt ]; then \
+	  $(flow_repo)/flow/common/eco_route.sh $(tcr_lane_work)/$(tcr_lane_results) \
+	    $(tcr_lane_work)/logs/asap7/tcr_lane/base $(tcr_lane_orfs) DONT_USE_CELLS="$(layout_dont_use)" && \
+	  rm -f $(tcr_lane_work)/$(tcr_lane_results)/6_final.odb $(tcr_lane_work)/$(tcr_lane_results)/6_final.gds && \
+	  $(tcr_lane_orfs) DONT_USE_CELLS="$(layout_dont_use)" do-6_report do-gds; \
+	fi
 	ln -sf $(tcr_lane_results)/6_final.odb $(tcr_lane_work)/6_final.odb
 	ln -sf $(tcr_lane_results)/6_final.gds $(tcr_lane_work)/6_final.gds

@@ -7,6 +7,7 @@ endif
 top_work := $(flow_repo)/build/flow/tcr_top
 top_variant := $(or $(FLOW_VARIANT),base)
 top_results := $(top_work)/results/asap7/tcr_top/$(top_variant)
+top_logs := $(top_work)/logs/asap7/tcr_top/$(top_variant)
 top_level := $(flow_repo)/flow/tcr_top
 top_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(top_level)/config.mk WORK_HOME=$(top_work)
@@ -54,12 +55,19 @@ tcr_top-net-names: tcr_top-final
 	ln -sf $(top_results)/6_final.gds $(top_work)/6_final.gds
 
 # One ECO round on the routed design against the final report's extracted
-# wires (eco.tcl), then the final report and GDS again. The stage works on
-# the final database in place, so each run of it is one more round.
+# wires: repair (eco.tcl), route the touched nets (eco_route.sh), then the
+# final report and GDS again. A design that passes every class of the round
+# on its extraction gets no round (6_0_eco_clean.txt), and its final
+# database stands. The stage works on the final database in place, so each
+# run of it is one more round.
 tcr_top-eco: tcr_top-final
 	$(top_orfs) DONT_USE_CELLS="$(layout_dont_use)" run RUN_SCRIPT=$(top_level)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	rm -f $(top_results)/6_final.odb $(top_results)/6_final.gds
-	$(top_orfs) DONT_USE_CELLS="$(layout_dont_use)" do-6_report do-gds
+	if [ ! -f $(top_results)/6_0_eco_clean.txt ]; then \
+	  $(flow_repo)/flow/common/eco_route.sh $(top_results) $(top_logs) \
+	    $(top_orfs) DONT_USE_CELLS="$(layout_dont_use)" && \
+	  rm -f $(top_results)/6_final.odb $(top_results)/6_final.gds && \
+	  $(top_orfs) DONT_USE_CELLS="$(layout_dont_use)" do-6_report do-gds; \
+	fi
 	ln -sf $(top_results)/6_final.odb $(top_work)/6_final.odb
 	ln -sf $(top_results)/6_final.gds $(top_work)/6_final.gds
 

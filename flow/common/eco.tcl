@@ -9,7 +9,8 @@ if {[env_var_exists_and_non_empty PRE_FINAL_REPORT_TCL]} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-foreach name {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
+foreach name {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+  ECO_REPEATER_CELL ECO_REPEATER_REACH_UM} {
   if {![env_var_exists_and_non_empty $name]} {
     error "eco: $name is not set in the level's config.mk"
   }
@@ -56,6 +57,61 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators -format end
 
+# Return the pins over a limit, from the report of check_types
+# Every line that the report marks as violated must name a pin.
+proc eco_violators {option} {
+  sta::redirect_string_begin
+  report_check_types $option -violators -format end
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set name [lindex [string trim $line] 0]
+    if {[llength [get_pins -quiet $name]] != 1} {
+      error "eco: no pin in the violation line '$line'"
+    }
+    if {$name ni $pins} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+# Decide which classes the round repairs
+# A class that passes on the extraction is left as it is, so that a round
+# changes only what it must; each class that fails is repaired to its
+# margin. A level that passes every class gets no round at all, and its
+# database stays as the final stage wrote it.
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+set slew_pins [eco_violators -max_slew]
+set cap_pins [eco_violators -max_capacitance]
+set repair_classes {}
+if {[llength $slew_pins] || [llength $cap_pins]} {
+  lappend repair_classes electrical
+}
+if {$setup_worst < 0} {
+  lappend repair_classes setup
+}
+if {$hold_worst < 0} {
+  lappend repair_classes hold
+}
+puts [format "eco: worst setup %.4f ns, worst hold %.4f ns, %d slew pins, %d capacitance pins" \
+  [expr {$setup_worst * 1e9}] [expr {$hold_worst * 1e9}] [llength $slew_pins] [llength $cap_pins]]
+set clean_mark $::env(RESULTS_DIR)/6_0_eco_clean.txt
+file delete -force $clean_mark $::env(RESULTS_DIR)/6_0_eco_nets.txt $::env(RESULTS_DIR)/6_0_eco.odb
+if {![llength $repair_classes]} {
+  set mark [open $clean_mark w]
+  puts $mark "eco: nothing to repair on [file tail $spef], the final database stands"
+  close $mark
+  puts "eco: nothing to repair, no round"
+  exit 0
+}
+if {[env_var_equals ECO_CHECK_ONLY 1]} {
+  error "eco: [join $repair_classes {, }] still fail, and ECO_CHECK_ONLY allows no round"
+}
+puts "eco: the round repairs [join $repair_classes {, }]"
+
 # Record the cells and the pins of every net
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -78,7 +134,9 @@ foreach net [$block getNets] {
 # Repair against the extracted wires
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+if {"electrical" in $repair_classes} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
 
 # Keep the placement source through repair_timing
 # repair_timing turns a routed design over to the detailed_routing source,
@@ -87,10 +145,101 @@ rename design_is_routed eco_design_is_routed
 proc design_is_routed {args} {
   return 0
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+if {"setup" in $repair_classes} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+}
+if {"hold" in $repair_classes} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+}
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
+
+# Return the longest wire segment of a net: length, box and layer
+proc eco_longest_segment {net} {
+  set best [list -1]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $best
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      if {$length > [lindex $best 0]} {
+        set best [list $length [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          [[$shape getTechLayer] getName]]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $best
+}
+
+# Split the long wires that still break the slew limit
+# repair_design buffers a net on the platform's wire estimate, which can
+# read a long channel crossing as within reach. In run 037 a buffer that
+# the round itself added, wire15725, took 0.363 ns at its input after its
+# net climbed 137 um of channel on the routed database, and no driver size
+# brought it under 0.32 ns. A load pin that is still over the limit on the
+# extraction, and whose net's longest segment is beyond half the
+# repeater's reach, gets a repeater at the middle of that segment, which is
+# on the way from the driver to the far loads on a two-pin net. Nets that
+# repair changed are timed on estimates and are left to the next round.
+set dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+if {"electrical" in $repair_classes} {
+  set split [dict create]
+  foreach name [eco_violators -max_slew] {
+    set pin [get_pins $name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set net_name [$net getName]
+    if {![dict exists $pins_before $net_name]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {[dict get $pins_before $net_name] ne [lsort $pins]} continue
+    dict lappend split $net_name $pin
+  }
+  dict for {net_name load_pins} $split {
+    set net [$block findNet $net_name]
+    lassign [eco_longest_segment $net] length x0 y0 x1 y1 layer
+    set length_um [expr {double($length) / $dbu}]
+    if {$length_um < $::env(ECO_REPEATER_REACH_UM) / 2.0} {
+      puts [format "eco: %s breaks the slew limit with its longest segment %.1f um, no repeater" \
+        $net_name $length_um]
+      continue
+    }
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    set options [list -buffer_cell $::env(ECO_REPEATER_CELL) -load_pins $load_pins \
+      -location [list $x $y] -buffer_name eco_repeater -net_name eco_repeater_net]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      lappend options -net [get_nets $net_name]
+    }
+    set repeater [sta::sta_to_db_inst [insert_buffer {*}$options]]
+    incr repeaters
+    # insert_buffer numbers the names it is given; the net keeps a name of
+    # its own, apart from the instance's (STA-1652).
+    set source [[$repeater findITerm Y] getNet]
+    if {![$repeater rename eco_repeater_$repeaters] || ![$source rename eco_repeater_net_$repeaters]} {
+      error "eco: repeater names eco_repeater_$repeaters taken"
+    }
+    puts [format "eco: eco_repeater_%d on %s at (%.2f, %.2f) um, the middle of %.1f um of %s, before %s" \
+      $repeaters $net_name $x $y $length_um $layer [join [lmap pin $load_pins {get_full_name $pin}] {, }]]
+  }
+}
+puts "eco: $repeaters repeaters on long wires"
 puts "eco: timing after repair, on estimates for the changed nets"
 report_worst_slack -max
 report_worst_slack -min
@@ -123,17 +272,25 @@ check_placement -verbose
 global_route -end_incremental
 
 # Find the nets whose pins changed, moved or were resized
-set changed_cells 0
+set cell_changes [dict create new 0 resized 0 moved 0]
+set changed_boxes {}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isFiller]} continue
-  if {[dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    dict incr cell_changes new
+  } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
+    dict incr cell_changes resized
+  } elseif {[dict get $cells_before $name] ne
+            [list $master {*}[$inst getLocation] [$inst getOrient]]} {
+    dict incr cell_changes moved
+  } else {
     continue
   }
-  incr changed_cells
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -155,54 +312,100 @@ foreach net [$block getNets] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
     dict set touched $name $net
   }
-}
-puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched"
 
-# Route every signal net again
-# A kept wire can end on a wide M2 pin (SE and SI of the scan flops) away
-# from the access points that this session finds. When search and repair
-# rips up such a net in a worker whose box holds the wire end but none of
-# the pin's access points, the router stops with DRT-1231, even far from
-# any new cell. Every signal wire is therefore removed, and every net is
-# routed from its guides as in the flow's own detailed route.
-set routed 0
+  # Repair can also leave a net without its wire and with the same pins
+  # (_02502_ on tcr_lane), and the route would then leave it open.
+  if {[$net getWire] eq "NULL" && [llength $pins] > 1} {
+    dict set touched $name $net
+  }
+}
+set pin_nets [dict size $touched]
+
+# Add the nets whose wires run over a changed cell
+# A kept wire on M1 to M3 that crosses the place where a new or moved
+# cell now stands shorts its pins or blocks their access, and the router
+# cannot move a wire that it was given no guides for: in run 040's first
+# attempt three such nets over one new repeater kept 3 violations through
+# every pass. Their wires are routed again with the touched nets. The box
+# of each changed cell grows by 0.1 um, about three M2 tracks.
+# The grown boxes are binned on a 10 um grid, so that each wire shape is
+# compared only with the boxes in the bins that it crosses.
+set halo [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
+set grown {}
+set bins [dict create]
+foreach box $changed_boxes {
+  lassign $box x0 y0 x1 y1
+  set box [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  lappend grown $box
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+      dict lappend bins $bx,$by $box
+    }
+  }
+}
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set over_count 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {$wire eq "NULL" || ![llength $grown]} continue
+  set hit 0
+  $paths begin $wire
+  while {!$hit && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [[$shape getVia] getTechVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {$level > 3} continue
+      set sx0 [$shape xMin]
+      set sy0 [$shape yMin]
+      set sx1 [$shape xMax]
+      set sy1 [$shape yMax]
+      for {set bx [expr {$sx0 / $bin_size}]} {!$hit && $bx <= $sx1 / $bin_size} {incr bx} {
+        for {set by [expr {$sy0 / $bin_size}]} {!$hit && $by <= $sy1 / $bin_size} {incr by} {
+          if {![dict exists $bins $bx,$by]} continue
+          foreach box [dict get $bins $bx,$by] {
+            lassign $box x0 y0 x1 y1
+            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} break
+    }
   }
-  if {[llength [$net getGuides]] == 0 &&
-      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    error "eco: net [$net getName] has no global route"
+  if {$hit} {
+    dict set touched [$net getName] $net
+    incr over_count
   }
-  incr routed
 }
-puts "eco: $routed nets are routed again"
+odb::delete_dbWirePathItr $paths
+odb::delete_dbWirePath $path
+odb::delete_dbWirePathShape $path_shape
+puts "eco: [dict get $cell_changes new] cells new, [dict get $cell_changes resized] resized,\
+  [dict get $cell_changes moved] moved; $pin_nets nets on their pins and $over_count more over them,\
+  [dict size $touched] nets touched"
 
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt {*}$arguments -verbose 1
-
-# Check the route
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations routing violations left"
-if {![design_is_routed -verbose]} {
-  error "eco: nets left unrouted"
+# Hand the touched nets to the route
+# The route runs in sessions of its own (eco_route.sh), each from this
+# database, so that a route that stops can start again from it.
+set nets_file [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $nets_file $name
 }
-if {$violations > 0} {
-  error "eco: detailed route left $violations violations"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-# Write the repaired design
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+close $nets_file
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco.sdc

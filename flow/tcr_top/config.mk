@@ -185,3 +185,9 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 15
+# A load pin still over the slew limit on the extraction, on a net whose
+# longest segment is beyond half the reach, gets this repeater at the
+# middle of that segment. A BUFx8 reaches 120 um on any of M2 to M7 within
+# 0.24 ns at SS on the extracted wire (run 036).
+export ECO_REPEATER_CELL = BUFx8_ASAP7_75t_R
+export ECO_REPEATER_REACH_UM = 120
