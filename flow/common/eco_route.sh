@@ -43,13 +43,16 @@ route_all() {
   exit 1
 }
 
-# Route every net when the round touched many
-# Routed alone, 11,242 touched nets of a hold round on the top (run 041:
-# 1,951 new cells, 3,862 nets on their pins and 7,380 over them) had
-# 12,510 violations at 30% of the first pass, where a route of every net
-# converges in about 8 passes (run 037), so such a round goes straight to
-# the route of every net.
-max_nets=${ECO_ROUTE_MAX_NETS:-1000}
+# Route every net unless the round touched few
+# The touched nets routed alone, among the kept wires, have not once
+# routed clean: one new repeater kept 3 violations through the passes
+# (run 040), 11,242 touched nets of a hold round had 12,510 violations at
+# 30% of the first pass (run 041), and 82 touched nets had 1,399 at the
+# end of it (run 043). A route of every net converges in about 8 passes
+# (runs 037 and 041). So the round routes every net unless
+# ECO_ROUTE_MAX_NETS is set above the number of touched nets, which only
+# trials of the touched-net route do.
+max_nets=${ECO_ROUTE_MAX_NETS:-0}
 touched=$(grep -c . "$results/6_0_eco_nets.txt")
 if [ "$touched" -gt "$max_nets" ]; then
   report "$touched nets touched, over $max_nets"

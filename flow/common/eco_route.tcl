@@ -23,11 +23,11 @@ foreach name [split [string trim [read $nets_file]] \n] {
 close $nets_file
 set touched_count [dict size $reroute]
 
-# Route every net on the last resort
-# When the attempts that route only the touched nets have failed,
-# eco_route.sh runs one more with ECO_ROUTE_ALL = 1, which routes every
-# signal net again from its guides, as the flow's own detailed route does
-# (run 037: 8 passes, 1 h 14 min on the top).
+# Route every net
+# eco_route.sh sets ECO_ROUTE_ALL = 1 in every round by default, and after
+# touched-net attempts that failed in a trial: every signal net is routed
+# again from its guides, as the flow's own detailed route does (run 037:
+# 8 passes, 1 h 14 min on the top).
 set route_all [env_var_equals ECO_ROUTE_ALL 1]
 if {$route_all} {
   foreach net [$block getNets] {
