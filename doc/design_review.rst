@@ -96,6 +96,8 @@ First review
        estimates raised on M4, M6 and M7: no overflow, 24.2% of M4 and
        24.8% of M6 in all (no cut count taken); run 033, the top on the
        partition of record: no overflow, 24.3% of M4 and 22.1% of M6 in all
+       (no cut count taken); run 039, the top with the raw-trace repeaters
+       in the channels: no overflow, 24.4% of M4 and 23.0% of M6 in all
        (no cut count taken)
    * - R9
      - At 1.6 W/mm\ :sup:`2` over the partition row the top's drop is 2.7%,
@@ -123,7 +125,9 @@ First review
        ``runs/030-top-drop-vdd.png`` (estimate); run 031, the partition of
        record: 0.42% (VDD) and 0.38% (VSS) (estimate); run 038, the top of
        run 033 after its ECO round: 0.54% (VDD) and 0.55% (VSS), map in
-       ``runs/038-top-drop-vdd.png`` (estimate)
+       ``runs/038-top-drop-vdd.png`` (estimate); run 042, the top of run 039
+       after its ECO round: 0.46% (VDD) and 0.55% (VSS), map in
+       ``runs/042-top-drop-vdd.png`` (estimate)
    * - R10
      - ``HIST_BINS`` set from synthesized cells misses the placed instance
        target, because hold, clock and repair buffers come later.
@@ -146,7 +150,9 @@ First review
        and 241,000 in all, with the 210,000 kept as the first estimate; run
        038, the top of run 033 on the partition of record: 23,647 in each
        partition, 57,812 in the top and 246,988 in all, each within 10% of
-       the corrected plan
+       the corrected plan; run 042, the top of run 039 after its ECO round:
+       57,325 in the top and 246,501 in all, within 10% of the corrected
+       plan
    * - R11
      - A 105 x 130 um partition cannot hold 24,000 cells at 53%.
      - moderate

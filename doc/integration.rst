@@ -61,7 +61,7 @@ controls free and no driving cells on the ports, so that your own drivers
 are not counted twice.
 
 The views come from the chain of record, since release 1.0 has not been cut. Its sign-off verdict is
-SIGNOFF PASS for ``tcr_lane`` (run 031) and SIGNOFF OPEN for ``tcr_top`` (run 038), on one signal slew pin at 0.363 ns against 0.32 ns,
+SIGNOFF PASS for ``tcr_lane`` (run 031) and SIGNOFF OPEN for ``tcr_top`` (run 042), on one signal slew pin at 0.353 ns against 0.32 ns,
 and any item still open stands in the pending list with its figure.
 
 Outline and pins
@@ -77,7 +77,7 @@ yours can cross it. The east edge has no pins.
 Signal pins are 0.2 um long, on M5 on the south and north edges and on M4
 on the west edge. The positions below are pin centres in the routed top of
 run 027, and the layout of record keeps them:
-the routed top of run 033 has every pin at the same place.
+the routed top of run 039 has every pin at the same place.
 ``flow/tcr_top/pins.tcl`` places each group from the partitions' positions
 and their own pins, so a new partition outline moves them.
 
@@ -250,8 +250,8 @@ registers, not from the clock pin, so you should balance your clock tree to
 that time. The latency files give the insertion delay at each corner, and
 in the chain of record they read as follows.
 
-* ``core_clk``, the top's registers: 585.7 ps at SS (539.5 to 633.9 ps) and 382.7 ps at FF (363.0 to 403.7 ps), run 038
-* ``hclk``: 124.5 ps at SS and 74.8 ps at FF at the port registers, run 038
+* ``core_clk``, the top's registers: 601.3 ps at SS (537.5 to 642.7 ps) and 387.8 ps at FF (360.8 to 414.5 ps), run 042
+* ``hclk``: 124.8 ps at SS and 74.9 ps at FF at the port registers, run 042
 
 In the stand-alone SDC each port delay counts from the clock arrival at one
 register (``-reference_pin``), the one nearest the mean arrival of its
@@ -479,14 +479,14 @@ cells, and each partition 0.5%, from its M6 pins to its cells and SRAMs. At
 TT (0.70 V) that is 17.5 mV and 3.5 mV. Each ``fakeram_256x64`` counts 4 mW,
 24 mW a partition. The chain of record gives these drops.
 
-* At the top: 0.54% (3.77 mV) on VDD and 0.55% (3.86 mV) on VSS, run 038
+* At the top: 0.46% (3.22 mV) on VDD and 0.55% (3.82 mV) on VSS, run 042
 * In the partition: 0.42% (2.94 mV) on VDD and 0.38% (2.64 mV) on VSS, run 031
 
 Power is that of the final netlist with its extracted parasitics, on the
 sustained workload of the top-level testbench (``test=workload``) at
 1.25 ns and the TT corner. The top counts each partition at the power of
 the partition's own sign-off run. In the chain of record the block draws
-364.4 mW at TT (run 038), of which each partition counts 42.8 mW (run 031), SRAMs included.
+363.9 mW at TT (run 042), of which each partition counts 42.8 mW (run 031), SRAMs included.
 The drop counts each SRAM at its Liberty power plus the 4 mW above, so it
 is pessimistic against the 4 mW alone.
 
@@ -559,19 +559,19 @@ Timing of the views
      - Release run
    * - worst setup slack, func, SS
      - 0 ns
-     - +0.003 ns (top, run 038), +0.189 ns (partition, run 031)
+     - +0.012 ns (top, run 042), +0.189 ns (partition, run 031)
    * - worst hold slack, func and shift, FF
      - 0 ns
-     - +0.013 ns (top), +0.007 ns (partition)
+     - +0.008 ns (top), +0.007 ns (partition)
    * - flat timing across the hierarchy, every mode and corner
      - met
-     - met: setup +0.003 ns at SS, hold +0.007 ns at FF (run 038)
+     - met: setup +0.012 ns at SS, hold +0.003 ns at FF (run 042)
    * - signal slew and capacitance
      - Liberty's and the SDC's limits
-     - one slew pin at the top, 0.363 ns (run 038); none in the partition
+     - one slew pin at the top, 0.353 ns (run 042); none in the partition
    * - placed instances without fill, decap and taps
      - within 10% of 241,000 (first estimate about 210,000)
-     - 57,812 in the top and 246,988 in all (run 038)
+     - 57,325 in the top and 246,501 in all (run 042)
 
 Rebuilding the views
 --------------------

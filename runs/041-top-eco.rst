@@ -34,9 +34,9 @@ Route
 The first attempt routed the 11,242 touched nets with every other wire
 kept. It had 12,510 violations at 30% of its first pass after 3 min 30 s
 and was stopped, since a route of every net converges in about 8 passes
-(run 037). ``flow/common/eco_route.sh`` now routes every net at once when
-a round touches more than 1,000 nets, and that route was run by hand on
-the same repaired database:
+(run 037). ``flow/common/eco_route.sh`` then routed every net at once when
+a round touched more than 1,000 nets (after run 043, in every round), and
+that route was run by hand on the same repaired database:
 
 .. code-block:: text
 

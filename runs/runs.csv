@@ -41,3 +41,5 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 039,2026-12-26,tcr_top,final,0.048,0.000,,0,0,,,top from run 033's tree database with the raw-trace step hooked before global route (864 repeaters; 480 slice repair buffers removed): GR slew repairs 666 to 362; buffers 960 to 482; setup endpoints 703 to 389; hold endpoints 622 to 148; no overflow; setup +0.061 hold +0.010 with guards; GR 16 min (30 before); DR clean in 1 h 05 min at 12 threads (27.6 GB); final 8 min; 4 slew pins on placement buffers in the final report (none on a slice)
 040,2026-12-26,tcr_top,eco,,,,,,,,ECO round on a copy of run 037 that routes only the touched nets: repair of the failing class only (electrical; 1 BUFx8 at the middle of the 131 um M3 segment before wire15725/A); attempt 1 routed 2 nets with 59640 kept: 3 violations through the first pass (26 min at 4 threads; 18 to 21 GB); stopped at 44 GB of memory beside run 039; attempt 2 added the 3 nets whose M1-M3 wires cross the repeater: 15 violations at 30% of the first pass; stopped for run 041; not routed clean
 041,2026-12-26,tcr_top,eco,0.012,0.000,0.008,0,0,,,ECO round on run 039 (scripts/eco_rounds.sh): repair of the failing classes only (electrical: 14 buffers; hold: 1937 BUFx2 at 219 places with the 15 ps margin); 11242 touched nets routed alone had 12510 violations at 30% of the first pass (stopped); every net routed again: 8 passes to 0 violations in 1 h 13 min at 12 threads (26.5 GB); round 1 h 25 min; the check after it: setup +0.012 ns hold +0.008 ns and one slew pin place14672/A at 0.353 ns (a 120 um leg in the south strip)
+042,2026-12-26,tcr_top,signoff,0.012,0.000,0.008,0,0,,8757,whole top signoff of run 039 after its ECO round (run 041) with --record at -j 8 (50 min): SIGNOFF OPEN on electrical only (1 slew pin place14672/A 0.353 ns at SS; pending); setup +0.012 ns; hold +0.008 ns; DRC LVS levels clocks ir (0.46%/0.55%) goals and 22 more pass; flat timing PASS (hold inside +0.007 crossing +0.003 top +0.008); top scan shift PASS; measures PASS (57325 top; 246501 in all); make handoff 309 s
+043,2026-12-26,tcr_top,eco,,,,,,,,second ECO round on a copy of run 041's database: repair of the electrical class only (5 buffers in 5 nets); 82 nets touched (10 on the new cells' pins; 72 over them) routed alone among 59077 kept wires: 59 to 63 violations at 10 to 20% of the first pass at 6 threads (stopped for the sign-off's memory); again at 4 threads 1399 violations at the end of the first pass; not routed clean; no second round finished
