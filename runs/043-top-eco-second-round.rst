@@ -38,3 +38,34 @@ run 041's round, among wires routed since.
 
 Decided: the ECO stage routes every net again in each round by default
 (``ECO_ROUTE_MAX_NETS`` is 0); the touched-net route stays for trials.
+
+Cause of the south-strip slew pins
+----------------------------------
+
+The five slew pins that the top has shown after its final stage and its
+round (``place14543/A``, ``place14750/A``, ``place14834/A``,
+``place14725/A`` in run 039, ``place14672/A`` in run 042) are all inputs
+of placement buffers in the south strip, at the end of legs of about 120
+um between buffers. Their wires, read from run 039's routed database
+(``5_route.odb``), before any ECO round:
+
+.. code-block:: text
+
+   net14672: {M3 10.4} {M2 120.4}
+   net14543: {M3 12.0} {M2 125.0}
+   net14750: {M2 117.9} {M3 12.1}
+   net14834: {M2 117.7} {M3 10.7}
+   net14725: {M2 120.9} {M3 8.5}
+   net14671: {M3 6.1} {M4 115.0} {M2 0.3}
+
+and the global route's guides of ``net14672`` already hold one M2 guide of
+119.7 um, where the next leg (``net14671``) got M4. Global route puts some
+of these legs on M2, the most resistive layer, and the detailed route
+follows it; the legs then end between 0.31 and 0.35 ns against 0.32 ns,
+so whether a given leg misses depends on its neighbours' coupling after
+each route. ``net14672`` was on M2 in run 039 too, and missed only after
+the round. The cause lies in global route's layer assignment for long
+nets in the strip, not in the ECO round. Not fixed in this work: the
+candidates are a smaller M2 capacity over the south strip at global route,
+so that long legs there go to M4 and M6, or shorter legs between the
+strip's buffers.

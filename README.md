@@ -43,7 +43,7 @@ estimate.
 | hold, func and shift | 0 ns | +0.007 ns (FF) | +0.008 ns at FF, in func and shift | runs/031, runs/042 |
 | clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | 24 ps at SS | clocks check passes; top registers 537.5 to 642.7 ps at SS, 360.8 to 414.5 ps at FF | runs/031, runs/042 |
 | flat timing across the hierarchy | met | | met in func and shift at SS, TT and FF: setup +0.012 ns at SS, hold +0.003 ns at FF (inside the copies +0.007 ns, crossing +0.003 ns, top +0.008 ns) | runs/042 |
-| signal slew and capacitance | Liberty's and the SDC's limits | pass | 1 pin over the slew limit, `place14672/A` at 0.353 ns against 0.32 ns at SS (0.324 ns at TT), at the end of a 120 um leg that the ECO round routed on M2 in the south strip; none over capacitance (MISS) | runs/041, runs/042 |
+| signal slew and capacitance | Liberty's and the SDC's limits | pass | 1 pin over the slew limit, `place14672/A` at 0.353 ns against 0.32 ns at SS (0.324 ns at TT), at the end of a 120 um leg that global route put on M2 in the south strip; none over capacitance (MISS) | runs/041, runs/042, runs/043 |
 | static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.38% VSS (estimate) | 0.46% VDD, 0.55% VSS (estimate) | runs/031, runs/042 |
 | DRC and LVS | no error class beyond a stock block's | pass (LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/031, runs/042 |
 | scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of at most 700 and the hclk chain; all 82 chains of the die shift | runs/042 |
@@ -103,8 +103,10 @@ Open:
 
 - `tcr_top` is not signed off: its whole `signoff` run (run 042) leaves
   `electrical` open on one slew pin, `place14672/A` at 0.353 ns against
-  0.32 ns, at the end of a 120 um leg in the south strip that the ECO
-  round's route of every net put on M2. It passed before the round. A
+  0.32 ns, at the end of a 120 um leg in the south strip. Global route
+  put that leg, and four more that missed before the round, on M2, the
+  most resistive layer (run 043); the leg passed before the round and
+  missed after its route of every net. A
   second round (run 043) buffers it, but its 82 touched nets did not
   route clean alone, and a round that routes every net costs 1 h 25 min,
   so no second round was finished before a sign-off run could follow.
