@@ -168,11 +168,13 @@ export TREE_HOLD_GUARD = 15
 # in run 027 (func.sdc).
 export PARTITION_HOLD_GUARD = 35
 
-# Raw-trace slices
-# Each slice climbs the channel east of its partition on three BUFx8
-# repeaters, spaced from the extracted M7 resistance and capacitance at SS
-# (run 036). The step runs once the tree is built and before global route.
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/raw_trace.tcl
+# Before global route, once the tree is built
+# Raw-trace slices (raw_trace.tcl): each slice climbs the channel east of
+# its partition on three BUFx8 repeaters, spaced from the extracted M7
+# resistance and capacitance at SS (runs 036 and 039). South strip
+# (strip_layers.tcl): 80% less M2 for global route over the strip, so that
+# its long legs go to M4 and M6 (run 045).
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 
 # Estimate M4, M6 and M7 as extracted
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl

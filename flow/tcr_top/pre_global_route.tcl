@@ -1,0 +1,3 @@
+# Steps between the clock tree and global route
+source [file join [file dirname [info script]] raw_trace.tcl]
+source [file join [file dirname [info script]] strip_layers.tcl]
