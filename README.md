@@ -106,14 +106,14 @@ Open:
   0.32 ns, at the end of a 120 um leg in the south strip. Global route
   put that leg, and four more that missed before the round, on M2, the
   most resistive layer (run 043); the leg passed before the round and
-  missed after its route of every net. The committed flow now takes 80%
-  of M2 off over the south strip at global route (run 045: strip legs
-  over 60 um on M2 from 463 to 33, no overflow, same slack), but that was
-  judged at global route only; the top of record was built before it and
-  no top has been routed with it. A
-  second round (run 043) buffers it, but its 82 touched nets did not
-  route clean alone, and a round that routes every net costs 1 h 25 min,
-  so no second round was finished before a sign-off run could follow.
+  missed after its route of every net. A second ECO round (run 043)
+  buffers the pin, but its 82 touched nets did not route clean alone, and
+  a round that routes every net costs 1 h 25 min, so no second round was
+  finished before a sign-off run could follow. The committed flow now
+  takes 80% of M2 off over the south strip at global route (commit
+  0be0e8d, run 045: strip legs over 60 um on M2 from 463 to 33, no
+  overflow, same slack), but that was judged at global route only; the
+  top of record was built before it, and no top has been routed with it.
 - A round that routes only the touched nets has not routed clean: run 040
   (one new repeater: 3 violations kept through the passes), run 041
   (11,242 touched nets: 12,510 violations at 30% of the first pass) and
