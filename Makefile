@@ -18,6 +18,7 @@ help:
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make formal        equivalence proofs of the two surviving top mutants (outside CI)"
 	@echo "make signoff       every level to GDS, signoff and own checks (hours)"
+	@echo "                   SIGNOFF_FLAGS=\"--release --record\" makes it the release run"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # Lock and function checks

@@ -131,6 +131,21 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort $pins]
 }
 
+# Global route's region settings of the level
+# A round's global route is set up afresh in this session, without the
+# flow's PRE_GLOBAL_ROUTE_TCL. A level names here the part of it that sets
+# up the router (the top's south strip: strip_layers.tcl), so that the
+# round gives new and repaired nets guides off the layers that the flow
+# keeps them off. In run 041 a strip leg that passed before the round ended
+# at 0.353 ns on M2 after it. The script runs inside a procedure, so that
+# its variables stay its own.
+proc eco_global_route_settings {script} {
+  source $script
+}
+if {[env_var_exists_and_non_empty ECO_GLOBAL_ROUTE_TCL]} {
+  eco_global_route_settings $::env(ECO_GLOBAL_ROUTE_TCL)
+}
+
 # Repair against the extracted wires
 remove_fillers
 global_route -start_incremental

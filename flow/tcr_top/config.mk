@@ -193,3 +193,6 @@ export ECO_HOLD_MARGIN = 15
 # 0.24 ns at SS on the extracted wire (run 036).
 export ECO_REPEATER_CELL = BUFx8_ASAP7_75t_R
 export ECO_REPEATER_REACH_UM = 120
+# The round's global route keeps 80% of M2 off the south strip, as the
+# flow's does (strip_layers.tcl, run 045)
+export ECO_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/strip_layers.tcl

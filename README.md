@@ -114,6 +114,12 @@ Open:
   0be0e8d, run 045: strip legs over 60 um on M2 from 463 to 33, no
   overflow, same slack), but that was judged at global route only; the
   top of record was built before it, and no top has been routed with it.
+  An ECO round's own global route now takes the same setting over the
+  strip (`ECO_GLOBAL_ROUTE_TCL`), so that a round's new and repaired nets
+  keep off M2 there as well. The pending row of this pin was taken out
+  for a release run of `make signoff` from a clean clone, which builds a
+  top with both steps; until that run's record lands, this pin is still
+  the top's one known miss.
 - A round that routes only the touched nets has not routed clean: run 040
   (one new repeater: 3 violations kept through the passes), run 041
   (11,242 touched nets: 12,510 violations at 30% of the first pass) and
