@@ -44,3 +44,5 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 042,2026-12-26,tcr_top,signoff,0.012,0.000,0.008,0,0,,8757,whole top signoff of run 039 after its ECO round (run 041) with --record at -j 8 (50 min): SIGNOFF OPEN on electrical only (1 slew pin place14672/A 0.353 ns at SS; pending); setup +0.012 ns; hold +0.008 ns; DRC LVS levels clocks ir (0.46%/0.55%) goals and 22 more pass; flat timing PASS (hold inside +0.007 crossing +0.003 top +0.008); top scan shift PASS; measures PASS (57325 top; 246501 in all); make handoff 309 s
 043,2026-12-26,tcr_top,eco,,,,,,,,second ECO round on a copy of run 041's database: repair of the electrical class only (5 buffers in 5 nets); 82 nets touched (10 on the new cells' pins; 72 over them) routed alone among 59077 kept wires: 59 to 63 violations at 10 to 20% of the first pass at 6 threads (stopped for the sign-off's memory); again at 4 threads 1399 violations at the end of the first pass; not routed clean; no second round finished
 045,2026-12-26,tcr_top,global route,0.060,0.000,0.010,0,,,,80% less M2 for global route over the south strip after the raw-trace step on a copy of run 033's tree database: strip nets over 80 um with an M2 guide over 60 um 463 to 33; long strip guides M2 51 mm to 4 mm; no overflow; setup +0.060 hold +0.010 with guards as in run 039; repair_timing setup endpoints 389 to 532; not routed in detail; hooked into the flow
+044,2026-12-26,tcr_top,eco,,,,,,,,second ECO round on a copy of run 041's database (run 043's repair: 5 buffers) with every net routed again at 12 threads: stopped by the end of the session in the third pass (2300 violations at 20% of it); no result and no record
+047,2026-12-26,tcr_top,final,,,-0.003,,,,,final report of run 039's routed database (before any ECO round) timed as the ECO check does: one hold miss u_steer.bank_q[0] at -3.43 ps at FF (launch clock 343.8 ps at the tree root's queue; capture 432.6 ps; register not on the flow's guarded list); 58 endpoints under 8 ps (22 guarded g_lookup[0].desc at 1.7 to 8.0 ps); u_steer.bank_q and lookup_q added to the guarded capture registers in func.sdc after the release run was started

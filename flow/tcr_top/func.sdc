@@ -24,11 +24,16 @@ if {[info exists ::env(PARTITION_HOLD_GUARD)]} {
 # that launch into them, and the flow's clock estimate puts the two ends 11
 # to 17 ps closer than extraction does (run 032). The flow repairs them
 # against TREE_HOLD_GUARD ps more hold uncertainty; sign-off reads this file
-# without the setting.
+# without the setting. The steer stage's registers joined the list after
+# run 047: u_steer.bank_q[0] was the one hold miss of run 039's routed top
+# (-3.4 ps from the tree root's queue head, 88.8 ps of clock skew against
+# hold), after the flow's 10 ps margin without a guard.
 if {[info exists ::env(TREE_HOLD_GUARD)]} {
   set_clock_uncertainty -hold [expr {8 + $::env(TREE_HOLD_GUARD)}] [get_pins {
     u_merge_tree.g_mid[*].u_queue.g_slot[*].entry_q[*]_reg/CLK
     g_lookup[*].u_lookup.desc[*]_reg/CLK
+    u_steer.bank_q[*]_reg/CLK
+    u_steer.lookup_q_reg/CLK
     u_ord_stage.*_reg/CLK
     g_strip[*].u_strip.rd_data[*]_reg/CLK
     g_strip[*].u_strip.lane_cfg_timeout[*]_reg/CLK

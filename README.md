@@ -120,6 +120,12 @@ Open:
   for a release run of `make signoff` from a clean clone, which builds a
   top with both steps; until that run's record lands, this pin is still
   the top's one known miss.
+- The top's flow left one hold miss before its ECO round in run 039,
+  `u_steer.bank_q[0]` at -3.4 ps, a steer-stage register that was not on
+  the flow's list of guarded capture registers (run 047); that one miss
+  made the round repair 1,956 endpoints to its 15 ps margin. The steer
+  stage's registers are on the list in the flow after commit 4fefcf5; no
+  top has been built with it yet.
 - A round that routes only the touched nets has not routed clean: run 040
   (one new repeater: 3 violations kept through the passes), run 041
   (11,242 touched nets: 12,510 violations at 30% of the first pass) and
