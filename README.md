@@ -117,9 +117,9 @@ Open:
   An ECO round's own global route now takes the same setting over the
   strip (`ECO_GLOBAL_ROUTE_TCL`), so that a round's new and repaired nets
   keep off M2 there as well. The pending row of this pin was taken out
-  for a release run of `make signoff` from a clean clone, which builds a
-  top with both steps; until that run's record lands, this pin is still
-  the top's one known miss.
+  for a release run of `make signoff` from a clean clone of commit
+  4fefcf5, which builds a top with both steps; until that run's record
+  lands, this pin is still the top's one known miss.
 - The top's flow left one hold miss before its ECO round in run 039,
   `u_steer.bank_q[0]` at -3.4 ps, a steer-stage register that was not on
   the flow's list of guarded capture registers (run 047); that one miss
@@ -160,6 +160,7 @@ package `rumur`.
 | --- | --- |
 | `make ci` | the test command: lock, function checks of both levels (bench, coverage, mutants), the reference model's self-test, the withdrawn-macro test, the four-state reset check, the partition flow through placement with its floorplan check, and `signoff --early` on both levels |
 | `make signoff` | every level from synthesis to GDS with its ECO rounds, the partition's views, `signoff` on both levels, the project's own checks (scan shift simulation of both levels, four-state reset check, flat timing, measurements, mutant proofs) and the hand-off views, with independent steps side by side within 15 threads and 44 GB (`scripts/run_steps.py`, wall times in `build/checks/steps.tsv`); it takes hours and runs outside CI |
+| `make release` | `signoff --release` on the build that `make signoff SIGNOFF_FLAGS=--record` left, the partition first, then the top; a release compares its figures with that record, and `signoff` refuses `--release` and `--record` in one run |
 | `make tcr_lane-final`, `make tcr_lane-views` | the partition to GDS, and its LEF abstract and SS, TT and FF timing views, each corner in a session of its own |
 | `make tcr_top-final` | the top to GDS on the partition's views |
 | `make tcr_top-eco`, `make tcr_lane-eco` | one ECO round on a routed level: repair of the classes that fail on the final report's extraction, with every existing cell locked, and a repeater on each long wire still over the slew limit; detailed route of every net again (the touched nets alone only when `ECO_ROUTE_MAX_NETS` is set above their number, which has not routed clean); then the final report and GDS again. A level that passes gets no round |
