@@ -46,3 +46,5 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 045,2026-12-26,tcr_top,global route,0.060,0.000,0.010,0,,,,80% less M2 for global route over the south strip after the raw-trace step on a copy of run 033's tree database: strip nets over 80 um with an M2 guide over 60 um 463 to 33; long strip guides M2 51 mm to 4 mm; no overflow; setup +0.060 hold +0.010 with guards as in run 039; repair_timing setup endpoints 389 to 532; not routed in detail; hooked into the flow
 044,2026-12-26,tcr_top,eco,,,,,,,,second ECO round on a copy of run 041's database (run 043's repair: 5 buffers) with every net routed again at 12 threads: stopped by the end of the session in the third pass (2300 violations at 20% of it); no result and no record
 047,2026-12-26,tcr_top,final,,,-0.003,,,,,final report of run 039's routed database (before any ECO round) timed as the ECO check does: one hold miss u_steer.bank_q[0] at -3.43 ps at FF (launch clock 343.8 ps at the tree root's queue; capture 432.6 ps; register not on the flow's guarded list); 58 endpoints under 8 ps (22 guarded g_lookup[0].desc at 1.7 to 8.0 ps); u_steer.bank_q and lookup_q added to the guarded capture registers in func.sdc after the release run was started
+048,2026-12-26,tcr_lane,eco,,,,,,,,ECO route with every net's guides kept and only the touched nets' wires destroyed (the router's own incremental mode) on a scratch copy of run 029 with hold forced to a 20 ps margin (629 buffers; 3680 nets touched) at 3 threads: passes 0 and 1 left 4778 and 307 violations (about 12 min each); pass 2 stopped with DRT-1231 on an untouched SE pin; not routed clean; scratch scripts not committed
+049,2026-12-26,tcr_top,global route,0.061,,,,,,,hold guard of 23 ps on all 11664 top register clock pins at global route only (scratch copy of the release run's tree database; 3 threads): 8591 endpoints under target (mostly SI pins of the merge tree's queues); hold TNS -3839 to -6.9 ps in about 2000 iterations; then stuck at -3.2 ps on one SI endpoint for over 10 minutes (area +0.2%); stopped; not taken into the flow

@@ -27,13 +27,19 @@ if {[info exists ::env(PARTITION_HOLD_GUARD)]} {
 # without the setting. The steer stage's registers joined the list after
 # run 047: u_steer.bank_q[0] was the one hold miss of run 039's routed top
 # (-3.4 ps from the tree root's queue head, 88.8 ps of clock skew against
-# hold), after the flow's 10 ps margin without a guard.
+# hold), after the flow's 10 ps margin without a guard. The second level's
+# input registers joined after run 046: its top missed by up to 9.5 ps on
+# 23 of u_merge_tree.g_level2[0].u_node.left_entry, launched from
+# g_level1[0] (84.7 ps of clock skew against hold), also unguarded. A guard
+# on every register instead stalled global route's hold repair (run 049).
 if {[info exists ::env(TREE_HOLD_GUARD)]} {
   set_clock_uncertainty -hold [expr {8 + $::env(TREE_HOLD_GUARD)}] [get_pins {
     u_merge_tree.g_mid[*].u_queue.g_slot[*].entry_q[*]_reg/CLK
     g_lookup[*].u_lookup.desc[*]_reg/CLK
     u_steer.bank_q[*]_reg/CLK
     u_steer.lookup_q_reg/CLK
+    u_merge_tree.g_level2[*].u_node.left_entry[*]_reg/CLK
+    u_merge_tree.g_level2[*].u_node.right_entry[*]_reg/CLK
     u_ord_stage.*_reg/CLK
     g_strip[*].u_strip.rd_data[*]_reg/CLK
     g_strip[*].u_strip.lane_cfg_timeout[*]_reg/CLK

@@ -123,9 +123,12 @@ Open:
 - The top's flow left one hold miss before its ECO round in run 039,
   `u_steer.bank_q[0]` at -3.4 ps, a steer-stage register that was not on
   the flow's list of guarded capture registers (run 047); that one miss
-  made the round repair 1,956 endpoints to its 15 ps margin. The steer
-  stage's registers are on the list in the flow after commit 4fefcf5; no
-  top has been built with it yet.
+  made the round repair 1,956 endpoints to its 15 ps margin. The release
+  run's top (run 046) missed instead on 23 input registers of the merge
+  tree's second level (down to -9.5 ps), also unguarded. Both groups are
+  on the list in the flow after commit 4fefcf5; no top has been built
+  with them yet. A guard on every register stalled global route's hold
+  repair (run 049).
 - A round that routes only the touched nets has not routed clean: run 040
   (one new repeater: 3 violations kept through the passes), run 041
   (11,242 touched nets: 12,510 violations at 30% of the first pass) and
