@@ -98,7 +98,9 @@ First review
        partition of record: no overflow, 24.3% of M4 and 22.1% of M6 in all
        (no cut count taken); run 039, the top with the raw-trace repeaters
        in the channels: no overflow, 24.4% of M4 and 23.0% of M6 in all
-       (no cut count taken)
+       (no cut count taken); run 046, the release run's top with 80% less
+       M2 over the south strip: no overflow, 28.8% of M4 and 26.6% of M6
+       in all before repair (no cut count taken)
    * - R9
      - At 1.6 W/mm\ :sup:`2` over the partition row the top's drop is 2.7%,
        over a 2% share.
@@ -127,7 +129,9 @@ First review
        run 033 after its ECO round: 0.54% (VDD) and 0.55% (VSS), map in
        ``runs/038-top-drop-vdd.png`` (estimate); run 042, the top of run 039
        after its ECO round: 0.46% (VDD) and 0.55% (VSS), map in
-       ``runs/042-top-drop-vdd.png`` (estimate)
+       ``runs/042-top-drop-vdd.png`` (estimate); run 046, the release
+       run's top after its ECO round: 0.45% (VDD) and 0.47% (VSS), map in
+       ``runs/046-top-drop-vdd.png`` (estimate)
    * - R10
      - ``HIST_BINS`` set from synthesized cells misses the placed instance
        target, because hold, clock and repair buffers come later.
@@ -152,7 +156,8 @@ First review
        partition, 57,812 in the top and 246,988 in all, each within 10% of
        the corrected plan; run 042, the top of run 039 after its ECO round:
        57,325 in the top and 246,501 in all, within 10% of the corrected
-       plan
+       plan; run 046, the release run: 23,647 in each partition, 57,324 in
+       the top and 246,500 in all, within 10% of the corrected plan
    * - R11
      - A 105 x 130 um partition cannot hold 24,000 cells at 53%.
      - moderate

@@ -60,9 +60,15 @@ timing models were written from the functional constraints with the scan
 controls free and no driving cells on the ports, so that your own drivers
 are not counted twice.
 
-The views come from the chain of record, since release 1.0 has not been cut. Its sign-off verdict is
-SIGNOFF PASS for ``tcr_lane`` (run 031) and SIGNOFF OPEN for ``tcr_top`` (run 042), on one signal slew pin at 0.353 ns against 0.32 ns,
-and any item still open stands in the pending list with its figure.
+The views come from release 1.0 (commit 4fefcf5, run 046): ``make signoff``
+from a clean clone, then ``signoff`` with ``--release`` at both levels on that
+build. Its verdicts are SIGNOFF PASS for ``tcr_lane`` and SIGNOFF FAIL for
+``tcr_top``, on one hold endpoint at FF that misses by 0.0025 ns
+(``scan_in[65]`` to ``g_strip[0].u_strip.rst_n_reg/SI``, in func and shift).
+The top is therefore not signed off; the miss stands in the pending list with
+its figure and cause. In other words, the block meets hold on this input
+only if ``scan_in[65]`` changes at least 2.5 ps after the mean clock arrival
+at FF, not at that arrival as its budget states.
 
 Outline and pins
 ----------------
@@ -77,7 +83,7 @@ yours can cross it. The east edge has no pins.
 Signal pins are 0.2 um long, on M5 on the south and north edges and on M4
 on the west edge. The positions below are pin centres in the routed top of
 run 027, and the layout of record keeps them:
-the routed top of run 039 has every pin at the same place.
+the routed top of release 1.0 (run 046) has every pin at the same place.
 ``flow/tcr_top/pins.tcl`` places each group from the partitions' positions
 and their own pins, so a new partition outline moves them.
 
@@ -248,10 +254,10 @@ Every budget is the part of the cycle that your logic takes outside the
 block. It counts from the mean arrival of the clock at the block's
 registers, not from the clock pin, so you should balance your clock tree to
 that time. The latency files give the insertion delay at each corner, and
-in the chain of record they read as follows.
+in release 1.0 they read as follows.
 
-* ``core_clk``, the top's registers: 601.3 ps at SS (537.5 to 642.7 ps) and 387.8 ps at FF (360.8 to 414.5 ps), run 042
-* ``hclk``: 124.8 ps at SS and 74.9 ps at FF at the port registers, run 042
+* ``core_clk``, the top's registers: 638.3 ps at SS (595.5 to 671.6 ps) and 401.3 ps at FF (371.0 to 424.8 ps), run 046
+* ``hclk``: 99.9 ps at SS and 61.0 ps at FF, the mean at the port registers, run 046
 
 In the stand-alone SDC each port delay counts from the clock arrival at one
 register (``-reference_pin``), the one nearest the mean arrival of its
@@ -477,16 +483,16 @@ The 3% static drop is shared between the levels, because their drops add.
 The top takes 2.5%, from the bumps to the partitions' M6 pins and the top's
 cells, and each partition 0.5%, from its M6 pins to its cells and SRAMs. At
 TT (0.70 V) that is 17.5 mV and 3.5 mV. Each ``fakeram_256x64`` counts 4 mW,
-24 mW a partition. The chain of record gives these drops.
+24 mW a partition. Release 1.0 gives these drops.
 
-* At the top: 0.46% (3.22 mV) on VDD and 0.55% (3.82 mV) on VSS, run 042
+* At the top: 0.45% (3.15 mV) on VDD and 0.47% (3.31 mV) on VSS, run 046
 * In the partition: 0.42% (2.94 mV) on VDD and 0.38% (2.64 mV) on VSS, run 031
 
 Power is that of the final netlist with its extracted parasitics, on the
 sustained workload of the top-level testbench (``test=workload``) at
 1.25 ns and the TT corner. The top counts each partition at the power of
-the partition's own sign-off run. In the chain of record the block draws
-363.9 mW at TT (run 042), of which each partition counts 42.8 mW (run 031), SRAMs included.
+the partition's own sign-off run. In release 1.0 the block draws
+363.7 mW at TT (run 046), of which each partition counts 42.8 mW, SRAMs included.
 The drop counts each SRAM at its Liberty power plus the 4 mW above, so it
 is pessimistic against the 4 mW alone.
 
@@ -559,31 +565,32 @@ Timing of the views
      - Release run
    * - worst setup slack, func, SS
      - 0 ns
-     - +0.012 ns (top, run 042), +0.189 ns (partition, run 031)
+     - +0.010 ns (top), +0.189 ns (partition), run 046
    * - worst hold slack, func and shift, FF
      - 0 ns
-     - +0.008 ns (top), +0.007 ns (partition)
+     - -0.0025 ns at the top on one endpoint from ``scan_in[65]`` (miss); +0.007 ns (partition), run 046
    * - flat timing across the hierarchy, every mode and corner
      - met
-     - met: setup +0.012 ns at SS, hold +0.003 ns at FF (run 042)
+     - met: setup +0.010 ns at SS, hold +0.005 ns at FF (run 046)
    * - signal slew and capacitance
      - Liberty's and the SDC's limits
-     - one slew pin at the top, 0.353 ns (run 042); none in the partition
+     - met at both levels; worst slew 0.297 ns at the top (run 046)
    * - placed instances without fill, decap and taps
      - within 10% of 241,000 (first estimate about 210,000)
-     - 57,325 in the top and 246,501 in all (run 042)
+     - 57,324 in the top and 246,500 in all (run 046)
 
 Rebuilding the views
 --------------------
 
 You need the tools listed in the repository's README, the ASAP7 kit under
 ``$PDK_ROOT``, OpenROAD-flow-scripts under ``$FLOW_HOME`` and the sign-off
-command ``signoff``. The views are rebuilt from a clean checkout in two
+command ``signoff``. The views are rebuilt from a clean checkout in three
 steps:
 
 .. code-block:: text
 
-   make signoff
+   make signoff SIGNOFF_FLAGS=--record
+   make release
    make handoff
 
 ``make signoff`` runs the kit set-up script ahead of the flow. It copies the
@@ -592,8 +599,12 @@ views, so any use of that shape fails the build. It then takes the partition
 to GDS and writes its views, each corner's Liberty in a session of its own,
 takes the top to GDS on those views, and runs ``signoff`` on both levels
 with the scan shift simulation, the four-state reset check, flat timing, the
-measurements and the mutant proofs. It takes hours. In run 022 it reached
-its last step after 7 h 12 min, and the top's detailed route alone needs
-about 1 h 30 min and 30 GB. ``make handoff`` then collects the views of both
-levels under ``build/handoff``. Only a run in which every level gives
+measurements and the mutant proofs. In release 1.0 (run 046) everything but
+its two sign-off runs took 4 h 38 min at 15 threads and at most 44 GB, of
+which the top took 2 h 10 min to GDS and 1 h 22 min for its ECO round; the
+top's detailed route alone needs about 1 h 15 min and 26 GB, and its
+sign-off run about 45 minutes more. Its two sign-off steps take ``SIGNOFF_FLAGS``;
+with ``--record`` they write the build's figures, and ``make release`` then
+runs ``signoff --release`` at both levels on the same build. ``make handoff``
+then collects the views of both levels under ``build/handoff``. Only a run in which every level gives
 ``SIGNOFF PASS`` and every script passes yields signed-off views.
