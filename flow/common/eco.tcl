@@ -19,7 +19,9 @@ foreach name {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 # Drop the flow's hold guards
 # The guards stand in for the estimates' error, and the ECO times the
 # extracted wires. Reading the SDC again below replaces the guarded input
-# delays of the final stage's SDC.
+# delays of the final stage's SDC. A level's PORT_HOLD_GUARD stays: it
+# stands in for the port budgets' reference pin, which this session picks
+# for two corners and sign-off for one (run 046).
 unset -nocomplain ::env(INPUT_HOLD_GUARD) ::env(PARTITION_HOLD_GUARD) ::env(TREE_HOLD_GUARD)
 
 # Read the constraints again

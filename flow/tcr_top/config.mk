@@ -167,6 +167,11 @@ export TREE_HOLD_GUARD = 15
 # paths (run 030). The guard keeps those paths 5 ps further from zero than
 # in run 027 (func.sdc).
 export PARTITION_HOLD_GUARD = 35
+# Hold on input paths: the flow's two-corner sessions count the port
+# budgets from a reference pin 18.7 ps later at FF than sign-off's (run
+# 046), rounded up (func.sdc). The ECO round keeps this guard, since the
+# difference stays in its session.
+export PORT_HOLD_GUARD = 20
 
 # Before global route, once the tree is built
 # Raw-trace slices (raw_trace.tcl): each slice climbs the channel east of
