@@ -15,12 +15,14 @@ the ECO check's session picked
 ps earlier: every input hold path reads 18.7 ps better in the flow than in
 sign-off at FF.
 
-Fix, in ``flow/tcr_top/func.sdc`` and ``flow/tcr_top/config.mk``: the
-registers that the core_clk inputs feed (found by ``get_fanout`` from the
-lane, raw-trace, north, time-base and core scan inputs) get
-``PORT_HOLD_GUARD`` = 20 ps more hold uncertainty in the flow, and the ECO
-stage keeps this guard (``flow/common/eco.tcl``), since the difference
-stands in its own session too. Sign-off reads the file without it.
+Fix, in ``flow/tcr_top/func.sdc``, ``flow/tcr_top/eco.tcl`` and
+``flow/tcr_top/config.mk``: the registers that the core_clk inputs feed
+(found by ``get_fanout`` from the lane, raw-trace, north, time-base and
+core scan inputs) get ``PORT_HOLD_GUARD`` = 20 ps more hold uncertainty.
+It was first set for every stage; after run 051 (global route's hold
+repair stalled on it) only the ECO stage sets it
+(``ECO_PORT_HOLD_GUARD``), on the extraction, where the difference stands
+in its session too. Sign-off reads the file without it.
 
 Found on the way: a pin's own hold uncertainty drops the clock's 38 ps
 setup uncertainty at that pin. With only the hold figure set on the

@@ -169,9 +169,10 @@ export TREE_HOLD_GUARD = 15
 export PARTITION_HOLD_GUARD = 35
 # Hold on input paths: the flow's two-corner sessions count the port
 # budgets from a reference pin 18.7 ps later at FF than sign-off's (run
-# 046), rounded up (func.sdc). The ECO round keeps this guard, since the
-# difference stays in its session.
-export PORT_HOLD_GUARD = 20
+# 046), rounded up (PORT_HOLD_GUARD in func.sdc). Only the ECO stage sets
+# it, on the extraction: at global route, repair against it stalled on one
+# scan input for over ten minutes (run 051).
+export ECO_PORT_HOLD_GUARD = 20
 
 # Before global route, once the tree is built
 # Raw-trace slices (raw_trace.tcl): each slice climbs the channel east of

@@ -149,9 +149,9 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[81]}]
 # run 046 the flow's pin for core_clk stood 18.7 ps later at FF than
 # sign-off's, so every input hold path read that much better in the flow,
 # and scan_in[65] passed the ECO check at +8.9 ps and missed sign-off at
-# -2.5 ps. The flow, the ECO round included, repairs the registers that the
-# core_clk inputs feed against PORT_HOLD_GUARD ps more hold uncertainty;
-# sign-off reads this file without the setting. The partitions' pins keep
+# -2.5 ps. The ECO stage repairs the registers that the core_clk inputs
+# feed against PORT_HOLD_GUARD ps more hold uncertainty (global route
+# stalled on it, run 051); sign-off reads this file without the setting. The partitions' pins keep
 # their own guard, and a register on the tree guard's list as well takes
 # this one, the larger. A pin's own hold uncertainty drops the clock's setup uncertainty at
 # that pin (38 ps of setup slack gained on run 046's worst setup path in

@@ -112,11 +112,12 @@ Open:
   (`u_merge_tree.g_leaf[2]...entry_q[16]_reg/CLK`, 391.1 ps at FF) stands
   18.7 ps later than the one sign-off picks at FF alone
   (`u_merge_tree.g_level1[2].u_node.out_entry[61]_reg/CLK`, 372.4 ps), so
-  the ECO check read +0.0089 ns on this path. The flow after commit
+  the ECO check read +0.0089 ns on this path. The ECO stage after commit
   4fefcf5 gives the registers that the core inputs feed a 20 ps hold
-  guard, which the ECO stage keeps; on the release run's database its
-  check now fails on this path (run 050), so a round would repair it. No
-  top has been built or given a round with it. Run 050 also found that
+  guard: on the release run's database its check now fails on this path
+  (run 050), and its repair takes every endpoint to its margin in 2
+  minutes (run 051; at global route the same guard stalled the repair).
+  No top has been given a whole round with it. Run 050 also found that
   the flow's hold guards had dropped the 38 ps setup uncertainty on their
   pins; each guard now sets it again.
 - The top's flow leaves a few hold misses at FF before its ECO round, each
