@@ -51,3 +51,4 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 046,2026-12-26,both,signoff,0.010,0.000,-0.0025,0,0,,8755,release run: make signoff from a clean clone of 4fefcf5 (4 h 38 min; 12 steps passed; both sign-off steps refused --release with --record and were run by hand: --record then --release); partition rebuilt equal to run 029 and SIGNOFF PASS at the release bars (29 passed); top: layout 2 h 10 min (GR 18 min no overflow; DR 1 h 16 min clean); one ECO round 1 h 21 min (before: setup +0.0117 hold -0.0095 on 23 g_level2 input registers; 1 slew pin; 2017 cells; every net routed) then a clean check; top sign-off SIGNOFF FAIL on slack only: hold -0.0025 ns at FF on scan_in[65] to g_strip[0].u_strip.rst_n_reg/SI (the ECO check read +0.0089: port reference pin 18.7 ps later with both corners loaded); setup +0.0095; slew clean (worst 0.297 ns); ir 0.45%/0.47%; flat timing PASS (setup +0.010; hold +0.005); scan shift both PASS; measures PASS (57324 top; 246500 all); handoff 31 files
 050,2026-12-26,tcr_top,eco,0.0095,,-0.0111,,,,,hold guard of 20 ps on the 364 registers that the core_clk inputs feed (port budgets: the flow's two-corner sessions pick a reference pin 18.7 ps later at FF than sign-off); kept in the ECO stage; every guard now also sets the 38 ps setup uncertainty on its pins (a pin's hold-only figure dropped it: ECO setup +0.0475 instead of +0.0095); ECO check on the release run's final database: hold -0.0111 and the check fails where it passed at +0.0089; no top built with it
 051,2026-12-26,tcr_top,global route,0.060,,,0,,,,commit b05871a's guards read at global route on a scratch copy of the release run's tree database (8 threads): no overflow; 487 slew buffers; setup +60.2 after repair; hold endpoints 82 to 1194; TNS -1753 to -28 ps in 940 iterations, stuck at -7.1 ps on the port-guarded u_lat_stage.u_skid.skid_data_q[21]_reg/SI for over 10 min; stopped; the port guard moved to the ECO stage only
+053,2026-12-26,tcr_lane,eco,0.1947,,0.0098,,8,,,ECO route with every kept net held as fixed special wiring (COREWIRE copies; 20950 nets; stored access points dropped after a crash in dbITerm::setAccessPoint) on run 048's repair (3680 touched nets; scratch; 3 threads): kept wiring unchanged; no DRT-1231; 8 violations after pass 5 (attempt 1) and 6 with three kept nets released (attempt 2); 0 only after the last pass in a run that then crashed; 25 to 28 min a route; not faster than the route of every net; a check_drc beside the release run took 28.7 GB
