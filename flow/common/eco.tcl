@@ -19,17 +19,9 @@ foreach name {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 # Drop the flow's hold guards
 # The guards stand in for the estimates' error, and the ECO times the
 # extracted wires. Reading the SDC again below replaces the guarded input
-# delays of the final stage's SDC. A level's PORT_HOLD_GUARD stays: it
-# stands in for the port budgets' reference pin, which this session picks
-# for two corners and sign-off for one (run 046).
-unset -nocomplain ::env(INPUT_HOLD_GUARD) ::env(PARTITION_HOLD_GUARD) ::env(TREE_HOLD_GUARD)
-
-# Read the constraints again
-# Port budgets count from the registers' mean clock arrival, which exists
-# only once the tree is built.
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
+# delays of the final stage's SDC.
+unset -nocomplain ::env(INPUT_HOLD_GUARD) ::env(PARTITION_HOLD_GUARD) ::env(TREE_HOLD_GUARD) \
+  ::env(PORT_HOLD_GUARD)
 
 # Read the final report's extraction
 # The final report extracts after it has written the database, so its SPEF
@@ -41,6 +33,20 @@ set spef $::env(RESULTS_DIR)/6_final.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/6_final.odb]} {
   error "eco: $spef is missing or older than 6_final.odb, run the final report again"
 }
+foreach scene [sta::scenes] {
+  read_spef -corner $scene -reduce $spef
+}
+
+# Read the constraints again, on the extraction
+# Port budgets count from the register that at_mean_arrival finds nearest
+# the mean clock arrival. Picked before the SPEF, on unloaded clock wires,
+# that register stood 22 ps before the mean at FF and 28 ps at SS on the
+# extraction (run 052), so every input path read 22 ps worse hold and 28 ps
+# better setup than sign-off. The SPEF is read again after the SDC because
+# its set_load is timed wrongly until then.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 foreach scene [sta::scenes] {
   read_spef -corner $scene -reduce $spef
 }

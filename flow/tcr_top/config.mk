@@ -167,12 +167,6 @@ export TREE_HOLD_GUARD = 15
 # paths (run 030). The guard keeps those paths 5 ps further from zero than
 # in run 027 (func.sdc).
 export PARTITION_HOLD_GUARD = 35
-# Hold on input paths: the flow's two-corner sessions count the port
-# budgets from a reference pin 18.7 ps later at FF than sign-off's (run
-# 046), rounded up (PORT_HOLD_GUARD in func.sdc). Only the ECO stage sets
-# it, on the extraction: at global route, repair against it stalled on one
-# scan input for over ten minutes (run 051).
-export ECO_PORT_HOLD_GUARD = 20
 
 # Before global route, once the tree is built
 # Raw-trace slices (raw_trace.tcl): each slice climbs the channel east of

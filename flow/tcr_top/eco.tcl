@@ -21,12 +21,4 @@ if {$renamed > 0} {
 unset_clock_uncertainty -hold [get_pins {g_lane[*].u_lane/core_clk}]
 unset_clock_uncertainty -hold [all_registers -clock_pins]
 
-# Guard the registers that the inputs feed
-# The port budgets' reference pin in this two-corner session stands later
-# at FF than sign-off's (run 046); func.sdc reads PORT_HOLD_GUARD when the
-# common script reads it again.
-if {[env_var_exists_and_non_empty ECO_PORT_HOLD_GUARD]} {
-  set ::env(PORT_HOLD_GUARD) $::env(ECO_PORT_HOLD_GUARD)
-}
-
 source $::env(COMMON_DIR)/eco.tcl
