@@ -20,8 +20,7 @@ foreach name {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 # The guards stand in for the estimates' error, and the ECO times the
 # extracted wires. Reading the SDC again below replaces the guarded input
 # delays of the final stage's SDC.
-unset -nocomplain ::env(INPUT_HOLD_GUARD) ::env(PARTITION_HOLD_GUARD) ::env(TREE_HOLD_GUARD) \
-  ::env(PORT_HOLD_GUARD)
+unset -nocomplain ::env(INPUT_HOLD_GUARD) ::env(PARTITION_HOLD_GUARD) ::env(TREE_HOLD_GUARD)
 
 # Read the final report's extraction
 # The final report extracts after it has written the database, so its SPEF

@@ -14,7 +14,9 @@ set_clock_uncertainty 120 [get_clocks hclk]
 # partitions read 34 ps better there than once routed (run 023: +10 ps at
 # global route, -24 ps extracted). The flow repairs those paths against
 # PARTITION_HOLD_GUARD ps more hold uncertainty at the partitions' clock
-# pins. Sign-off reads this file without the setting.
+# pins. Sign-off reads this file without the setting. A pin's own hold
+# figure drops the clock's setup uncertainty at that pin (run 050), so each
+# guard sets the setup figure on its pins again.
 if {[info exists ::env(PARTITION_HOLD_GUARD)]} {
   set_clock_uncertainty -setup 38 [get_pins {g_lane[*].u_lane/core_clk}]
   set_clock_uncertainty -hold [expr {8 + $::env(PARTITION_HOLD_GUARD)}] [get_pins {g_lane[*].u_lane/core_clk}]
@@ -141,33 +143,6 @@ set_input_delay {*}$fabric -max 200 [get_ports {scan_in[81]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[81]}]
 set_output_delay {*}$fabric -max 200 [get_ports {scan_out[81]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[81]}]
-
-# Hold guard on the registers that the core inputs feed
-# Port budgets count from the reference pin that at_mean_arrival picks for
-# all the corners loaded. The flow's sessions, the ECO check's included,
-# load the slow and the fast corner, and sign-off one corner a session: in
-# run 046 the flow's pin for core_clk stood 18.7 ps later at FF than
-# sign-off's, so every input hold path read that much better in the flow,
-# and scan_in[65] passed the ECO check at +8.9 ps and missed sign-off at
-# -2.5 ps. The ECO stage repairs the registers that the core_clk inputs
-# feed against PORT_HOLD_GUARD ps more hold uncertainty (global route
-# stalled on it, run 051); sign-off reads this file without the setting. The partitions' pins keep
-# their own guard, and a register on the tree guard's list as well takes
-# this one, the larger. A pin's own hold uncertainty drops the clock's setup uncertainty at
-# that pin (38 ps of setup slack gained on run 046's worst setup path in
-# the ECO check), so each guard sets the setup figure on its pins again.
-if {[info exists ::env(PORT_HOLD_GUARD)]} {
-  set core_in [concat $lane_in [get_ports {raw_in[*]}] $north_in $tbase_in [get_ports $core_scan_in]]
-  set port_capture {}
-  foreach pin [get_fanout -from $core_in -endpoints_only -flat] {
-    set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
-    if {[llength $clock_pin]} {
-      lappend port_capture $clock_pin
-    }
-  }
-  set_clock_uncertainty -setup 38 $port_capture
-  set_clock_uncertainty -hold [expr {8 + $::env(PORT_HOLD_GUARD)}] $port_capture
-}
 
 # Asynchronous resets
 # Each reset pin is asserted at any time and enters a two-flop synchroniser
