@@ -22,7 +22,9 @@ edges with their pin edges facing the logic between them.
 **Release 1.0 is commit 4fefcf5. The design is not signed off:**
 `tcr_lane` gives SIGNOFF PASS at the release bars, and `tcr_top` gives
 SIGNOFF FAIL on one hold endpoint at FF, -0.0025 ns from `scan_in[65]`
-(run 046; listed in `signoff/pending`).
+(run 046). A later top with the ECO stage of commit 5b0e38c (run 052) no
+longer misses hold, but still fails sign-off on one slew pin (listed in
+`signoff/pending`).
 
 ## Targets and results
 
@@ -104,22 +106,28 @@ Closed:
 
 Open:
 
-- `tcr_top` is not signed off: one hold endpoint at FF misses by 0.0025
-  ns, `scan_in[65]` to `g_strip[0].u_strip.rst_n_reg/SI`, in func and
-  shift (run 046, `signoff/pending`). The ECO round did not see it: the
-  flow's and the ECO check's sessions load both corners, and the port
-  budgets' reference pin that `at_mean_arrival` picks there
-  (`u_merge_tree.g_leaf[2]...entry_q[16]_reg/CLK`, 391.1 ps at FF) stands
-  18.7 ps later than the one sign-off picks at FF alone
-  (`u_merge_tree.g_level1[2].u_node.out_entry[61]_reg/CLK`, 372.4 ps), so
-  the ECO check read +0.0089 ns on this path. The ECO stage after commit
-  4fefcf5 gives the registers that the core inputs feed a 20 ps hold
-  guard: on the release run's database its check now fails on this path
-  (run 050), and its repair takes every endpoint to its margin in 2
-  minutes (run 051; at global route the same guard stalled the repair).
-  No top has been given a whole round with it. Run 050 also found that
-  the flow's hold guards had dropped the 38 ps setup uncertainty on their
-  pins; each guard now sets it again.
+- `tcr_top` is not signed off. Release 1.0 (run 046) missed hold by
+  0.0025 ns at FF on one endpoint, `scan_in[65]` to
+  `g_strip[0].u_strip.rst_n_reg/SI`, which its ECO round did not see. The
+  cause was found in run 052: the ECO check read the SDC before the final
+  report's SPEF, so `at_mean_arrival` picked the port budgets' reference
+  register on clock wires without parasitics. In run 052 that register
+  stood 22 ps before the mean clock arrival at FF and 28 ps at SS, and in
+  run 046 18.7 ps after sign-off's. From commit 5b0e38c the ECO check
+  reads the SDC after the SPEF, and the port hold guard that stood in for
+  the error is gone. On run 052's top, built by the flow of c611f24 with
+  one ECO round at 5b0e38c, sign-off finds hold passing everywhere
+  (+0.0086 ns at FF) and setup at +0.0415 ns. It still gives SIGNOFF FAIL,
+  on one slew pin, `u_offset_history.now_q[20]_reg/D`, at 0.384 ns
+  against 0.32 ns (`signoff/pending`). Every top build has left one such
+  pin on `u_offset_history.now_q`. It is a 45 fF net from a placement
+  buffer, and an ECO round that buffers it and routes every net again
+  leaves another. Its route has not been read yet.
+- Run 052 is not a release run. Its top detailed route was killed once for
+  want of memory and resumed, its ECO stage changed during the run, and
+  its second ECO round (for the slew pin) was stopped for time. Release
+  1.0 stays at commit 4fefcf5, with run 046's figures in the table above
+  and in `runs/signoff.csv`.
 - The top's flow leaves a few hold misses at FF before its ECO round, each
   build in another unguarded group of the top's registers
   (`u_steer.bank_q[0]` at -3.4 ps in run 039, run 047;
@@ -127,15 +135,21 @@ Open:
   endpoints in run 046), and each makes the round repair about 2,000
   endpoints to its 15 ps margin and route every net again. Both groups
   are guarded in the flow after commit 4fefcf5 (commits 17458a0 and
-  93ff95e); no top has been built with them. A guard on every register
-  stalled global route's hold repair (run 049).
-- A round that routes only the touched nets has not routed clean in four
-  attempts on two principles: with the kept nets' guides cleared (run 040:
+  93ff95e). Run 052, built with both guards, left 5 endpoints under zero
+  before its round, all on input paths (worst -10.9 ps,
+  `u_offset_history.value_q[14]_reg/D` from `tbase_value[14]`), and the
+  round still repaired 1,865 endpoints to its margin. A guard on every
+  register stalled global route's hold repair (run 049).
+- A round that routes only the touched nets has not routed clean in five
+  attempts on three principles: with the kept nets' guides cleared (run 040:
   one repeater, 3 violations kept through the passes; run 041: 11,242
   nets, 12,510 violations at 30% of the first pass; run 043: 82 nets,
   1,399 after the first pass) and with every guide kept, the router's own
   incremental mode (run 048 on the partition: 307 violations after two
-  passes, then DRT-1231 on an untouched pin). The ECO stage routes every
+  passes, then DRT-1231 on an untouched pin), and with every kept net held
+  as fixed special wiring (run 053 on the partition: kept wiring unchanged
+  and no DRT-1231, but 6 to 8 violations after five passes, and no faster
+  than the route of every net). The ECO stage routes every
   net again in each round (1 h 9 min of route in run 046's round), so a
   round on the top takes 1 h 21 min, not the half hour aimed at.
 - Release 1.0 went out from run 046's build with the top not signed off.
