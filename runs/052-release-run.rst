@@ -138,7 +138,12 @@ The slew pin is of a class that every top build has shown:
 round. A BUFx3 placement buffer (``place14101``) drives a 45 fF net to
 the register's D pin, with 115 ps of wire delay and 357 ps of slew at SS.
 The round buffers the pin it sees, and routing every net again leaves
-another one. Its cause (the net's route and layers) has not been read.
+another one. Read on the first round's database, the buffer stands in the
+south strip (410.0, 13.2 um) beside the NOR2 (``_58294_``) that feeds
+it, and the register in the north band (410.7, 151.5 um). The net climbs
+138 um across the die, 136 um of it on M5, with no repeater. The fix, for
+example keeping that logic beside its registers or a repeater on such a
+net before the route, has not been made.
 
 Sign-off and own checks on the first round's database
 -----------------------------------------------------
@@ -194,6 +199,5 @@ Not done
 - A single ``make signoff`` from a clean clone of 5b0e38c. The layout
   stages of this run are those of c611f24, which that commit does not
   change. The ECO stage ran at 5b0e38c, but its second round was stopped.
-- The slew class on ``u_offset_history.now_q[*]_reg/D``. The net's route,
-  its layers and the placement of ``place14101`` against the register have
-  not been read.
+- A fix for the slew class on ``u_offset_history.now_q[*]_reg/D`` (a
+  138 um net from the south strip to the north band, read above).

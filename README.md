@@ -121,8 +121,9 @@ Open:
   on one slew pin, `u_offset_history.now_q[20]_reg/D`, at 0.384 ns
   against 0.32 ns (`signoff/pending`). Every top build has left one such
   pin on `u_offset_history.now_q`. It is a 45 fF net from a placement
-  buffer, and an ECO round that buffers it and routes every net again
-  leaves another. Its route has not been read yet.
+  buffer in the south strip up 138 um to the register in the north band,
+  with no repeater, and an ECO round that buffers it and routes every net
+  again leaves another. It has not been fixed.
 - Run 052 is not a release run. Its top detailed route was killed once for
   want of memory and resumed, its ECO stage changed during the run, and
   its second ECO round (for the slew pin) was stopped for time. Release
