@@ -175,6 +175,11 @@ export PARTITION_HOLD_GUARD = 35
 # (strip_layers.tcl): 80% less M2 for global route over the strip, so that
 # its long legs go to M4 and M6 (run 045).
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+# Before global route, every two-pin net longer than this gets BUFx8
+# repeaters, so that no leg is longer (long_wires.tcl: a 139 um leg from a
+# placement buffer ended at 0.384 ns of slew in run 052; 100 um keeps it
+# under 0.26 ns)
+export LONG_WIRE_LEG_UM = 100
 
 # Estimate M4, M6 and M7 as extracted
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
