@@ -100,7 +100,9 @@ First review
        in the channels: no overflow, 24.4% of M4 and 23.0% of M6 in all
        (no cut count taken); run 046, the release run's top with 80% less
        M2 over the south strip: no overflow, 28.8% of M4 and 26.6% of M6
-       in all before repair (no cut count taken)
+       in all before repair (no cut count taken); run 055, the release
+       run of commit 59d5382 with the long-wire repeaters: no overflow,
+       27.5% of M4 and 28.0% of M6 in all (no cut count taken)
    * - R9
      - At 1.6 W/mm\ :sup:`2` over the partition row the top's drop is 2.7%,
        over a 2% share.
@@ -131,7 +133,9 @@ First review
        after its ECO round: 0.46% (VDD) and 0.55% (VSS), map in
        ``runs/042-top-drop-vdd.png`` (estimate); run 046, the release
        run's top after its ECO round: 0.45% (VDD) and 0.47% (VSS), map in
-       ``runs/046-top-drop-vdd.png`` (estimate)
+       ``runs/046-top-drop-vdd.png`` (estimate); run 055, the release
+       run of commit 59d5382 after its ECO round: 0.50% (VDD) and 0.47%
+       (VSS) (estimate, no map committed)
    * - R10
      - ``HIST_BINS`` set from synthesized cells misses the placed instance
        target, because hold, clock and repair buffers come later.
@@ -157,7 +161,10 @@ First review
        the corrected plan; run 042, the top of run 039 after its ECO round:
        57,325 in the top and 246,501 in all, within 10% of the corrected
        plan; run 046, the release run: 23,647 in each partition, 57,324 in
-       the top and 246,500 in all, within 10% of the corrected plan
+       the top and 246,500 in all, within 10% of the corrected plan; run
+       055, the release run with 1,206 long-wire repeaters: 23,647 in each
+       partition, 58,316 in the top and 247,492 in all, within 10% of the
+       corrected plan
    * - R11
      - A 105 x 130 um partition cannot hold 24,000 cells at 53%.
      - moderate
@@ -243,3 +250,20 @@ Findings from layout runs
        order, which the bank's clearing pass makes safe.
      - tcr_top bench (all runs); unit bench of the partition stages; next
        top placement
+   * - L2
+     - Placement's repair splits the top's long nets into two-pin legs of
+       up to about 140 um, driven by BUFx2 and BUFx3, which global route's
+       repair reads as within the slew limit. Each routed top left one
+       such leg over 0.32 ns at SS, with the layer that the router gave it
+       deciding which: ``u_offset_history.now_q[6]`` before run 046's ECO
+       round, ``now_q[11]`` before run 052's and ``now_q[20]`` after it,
+       at 0.384 ns (139 um, 136 um of it on M5), a sign-off miss.
+     - serious
+     - Before global route, every two-pin net longer than 100 um gets
+       BUFx8 repeaters at equal steps, through a channel where the path
+       would cross a partition (``flow/tcr_top/long_wires.tcl``); 100 um
+       keeps the worst leg's slew under 0.26 ns.
+     - run 054, at global route: two-pin nets over 120 um from 190 to 1,
+       no overflow, the same slack after repair; run 055, the release
+       run: no two-pin net over the limit before the ECO round, and
+       sign-off's electrical check passes

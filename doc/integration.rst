@@ -60,15 +60,11 @@ timing models were written from the functional constraints with the scan
 controls free and no driving cells on the ports, so that your own drivers
 are not counted twice.
 
-The views come from release 1.0 (commit 4fefcf5, run 046): ``make signoff``
-from a clean clone, then ``signoff`` with ``--release`` at both levels on that
-build. Its verdicts are SIGNOFF PASS for ``tcr_lane`` and SIGNOFF FAIL for
-``tcr_top``, on one hold endpoint at FF that misses by 0.0025 ns
-(``scan_in[65]`` to ``g_strip[0].u_strip.rst_n_reg/SI``, in func and shift).
-The top is therefore not signed off; the miss stands in the pending list with
-its figure and cause. In other words, the block meets hold on this input
-only if ``scan_in[65]`` changes at least 2.5 ps after the mean clock arrival
-at FF, not at that arrival as its budget states.
+The views come from release 1.1 (commit 0e0e4cb, run 055): ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of commit 59d5382, whose layout
+inputs are the same, then ``signoff`` on that build. Both levels give
+SIGNOFF PASS with ``--record``, and the partition also at the release bars;
+the top's run at the release bars had not ended when this was written.
 
 Outline and pins
 ----------------
@@ -83,7 +79,7 @@ yours can cross it. The east edge has no pins.
 Signal pins are 0.2 um long, on M5 on the south and north edges and on M4
 on the west edge. The positions below are pin centres in the routed top of
 run 027, and the layout of record keeps them:
-the routed top of release 1.0 (run 046) has every pin at the same place.
+the routed top of release 1.1 (run 055) has every pin at the same place.
 ``flow/tcr_top/pins.tcl`` places each group from the partitions' positions
 and their own pins, so a new partition outline moves them.
 
@@ -254,10 +250,10 @@ Every budget is the part of the cycle that your logic takes outside the
 block. It counts from the mean arrival of the clock at the block's
 registers, not from the clock pin, so you should balance your clock tree to
 that time. The latency files give the insertion delay at each corner, and
-in release 1.0 they read as follows.
+in release 1.1 they read as follows.
 
-* ``core_clk``, the top's registers: 638.3 ps at SS (595.5 to 671.6 ps) and 401.3 ps at FF (371.0 to 424.8 ps), run 046
-* ``hclk``: 99.9 ps at SS and 61.0 ps at FF, the mean at the port registers, run 046
+* ``core_clk``, the top's registers: 633.6 ps at SS (598.2 to 661.9 ps) and 398.0 ps at FF (373.3 to 416.4 ps), run 055
+* ``hclk``: 99.9 ps at SS and 61.5 ps at FF, the mean at the port registers, run 055
 
 In the stand-alone SDC each port delay counts from the clock arrival at one
 register (``-reference_pin``), the one nearest the mean arrival of its
@@ -483,16 +479,16 @@ The 3% static drop is shared between the levels, because their drops add.
 The top takes 2.5%, from the bumps to the partitions' M6 pins and the top's
 cells, and each partition 0.5%, from its M6 pins to its cells and SRAMs. At
 TT (0.70 V) that is 17.5 mV and 3.5 mV. Each ``fakeram_256x64`` counts 4 mW,
-24 mW a partition. Release 1.0 gives these drops.
+24 mW a partition. Release 1.1 gives these drops.
 
-* At the top: 0.45% (3.15 mV) on VDD and 0.47% (3.31 mV) on VSS, run 046
+* At the top: 0.50% (3.53 mV) on VDD and 0.47% (3.27 mV) on VSS, run 055
 * In the partition: 0.42% (2.94 mV) on VDD and 0.38% (2.64 mV) on VSS, run 031
 
 Power is that of the final netlist with its extracted parasitics, on the
 sustained workload of the top-level testbench (``test=workload``) at
 1.25 ns and the TT corner. The top counts each partition at the power of
-the partition's own sign-off run. In release 1.0 the block draws
-363.7 mW at TT (run 046), of which each partition counts 42.8 mW, SRAMs included.
+the partition's own sign-off run. In release 1.1 the block draws
+363.9 mW at TT (run 055), of which each partition counts 42.8 mW, SRAMs included.
 The drop counts each SRAM at its Liberty power plus the 4 mW above, so it
 is pessimistic against the 4 mW alone.
 
@@ -565,19 +561,19 @@ Timing of the views
      - Release run
    * - worst setup slack, func, SS
      - 0 ns
-     - +0.010 ns (top), +0.189 ns (partition), run 046
+     - +0.0375 ns (top), +0.189 ns (partition), run 055
    * - worst hold slack, func and shift, FF
      - 0 ns
-     - -0.0025 ns at the top on one endpoint from ``scan_in[65]`` (miss); +0.007 ns (partition), run 046
+     - +0.0088 ns (top), +0.007 ns (partition), run 055
    * - flat timing across the hierarchy, every mode and corner
      - met
-     - met: setup +0.010 ns at SS, hold +0.005 ns at FF (run 046)
+     - met: setup +0.038 ns at SS, hold +0.007 ns at FF (run 055)
    * - signal slew and capacitance
      - Liberty's and the SDC's limits
-     - met at both levels; worst slew 0.297 ns at the top (run 046)
+     - met at both levels; worst slew 0.287 ns at the top (run 055)
    * - placed instances without fill, decap and taps
      - within 10% of 241,000 (first estimate about 210,000)
-     - 57,324 in the top and 246,500 in all (run 046)
+     - 58,316 in the top and 247,492 in all (run 055)
 
 Rebuilding the views
 --------------------
@@ -599,11 +595,11 @@ views, so any use of that shape fails the build. It then takes the partition
 to GDS and writes its views, each corner's Liberty in a session of its own,
 takes the top to GDS on those views, and runs ``signoff`` on both levels
 with the scan shift simulation, the four-state reset check, flat timing, the
-measurements and the mutant proofs. In release 1.0 (run 046) everything but
-its two sign-off runs took 4 h 38 min at 15 threads and at most 44 GB, of
-which the top took 2 h 10 min to GDS and 1 h 22 min for its ECO round; the
-top's detailed route alone needs about 1 h 15 min and 26 GB, and its
-sign-off run about 45 minutes more. Its two sign-off steps take ``SIGNOFF_FLAGS``;
+measurements and the mutant proofs. In release 1.1 (run 055) the top was
+ready for its sign-off run 4 h 19 min after the start, at 15 threads and at
+most 44 GB, of which the top took 2 h 3 min to GDS and 1 h 25 min for its
+ECO round; the top's detailed route alone needs about 1 h 15 min and 26 GB,
+and its sign-off run about 40 minutes more. Its two sign-off steps take ``SIGNOFF_FLAGS``;
 with ``--record`` they write the build's figures, and ``make release`` then
 runs ``signoff --release`` at both levels on the same build. ``make handoff``
 then collects the views of both levels under ``build/handoff``. Only a run in which every level gives

@@ -333,10 +333,12 @@ as a MISS.
      - 23,647 (run 029), 23,337 (run 012)
    * - ``tcr_top``, its own instances
      - about 54,000
-     - 53,967 (run 027)
+     - 53,967 (run 027); 58,316 (run 055, with 1,206 long-wire repeaters
+       and 1,847 ECO cells)
    * - top and eight partitions
      - about 241,000
-     - 243,143 with run 029's partition, 240,663 with run 012's (run 030)
+     - 243,143 with run 029's partition, 240,663 with run 012's (run 030);
+       247,492 (run 055)
 
 The first estimate was 210,000, eight partitions of 24,000 cells and a top
 of 17,000, and ``measure.sh`` still prints the total against it for

@@ -9,57 +9,60 @@ and a latency histogram. The block is built in ASAP7 at 800 MHz as one top
 level, `tcr_top`, around eight copies of the partition `tcr_lane`, each with
 six `fakeram_256x64` macros (48 in all).
 
-![tcr_top routed, run 046](runs/046-top-routed.png)
+![tcr_top routed, run 055](runs/055-top-routed.png)
 
-The routed top level of release 1.0 (run 046, after its ECO round): the
+The routed top level of release 1.1 (run 055, after its ECO round): the
 eight partitions in one row, the north band with the merge tree above
 them, the south strip below, the AHB-Lite block at the west end, and the
 raw-trace slices climbing the channel east of each partition. The routed
-partition (run 029, rebuilt unchanged in run 046) is in
+partition (run 029, rebuilt unchanged in run 055) is in
 `runs/029-lane-routed.png`: the six SRAMs stand at the west and east
 edges with their pin edges facing the logic between them.
 
-**Release 1.0 is commit 4fefcf5. The design is not signed off:**
-`tcr_lane` gives SIGNOFF PASS at the release bars, and `tcr_top` gives
-SIGNOFF FAIL on one hold endpoint at FF, -0.0025 ns from `scan_in[65]`
-(run 046). A later top with the ECO stage of commit 5b0e38c (run 052) no
-longer misses hold, but still fails sign-off on one slew pin (listed in
-`signoff/pending`).
+**Release 1.1 is commit 0e0e4cb, built by `make signoff` from a clean
+clone of commit 59d5382, whose layout inputs are the same.** Both levels
+give SIGNOFF PASS with `--record` (run 055). The partition also passes at the release bars (29 passed); the
+top's run at the release bars was started on the same build and had
+not ended when this was written. Release
+1.0 (commit 4fefcf5, run 046) failed sign-off at the top on one hold
+endpoint and is superseded.
 
 ## Targets and results
 
-The figures come from the release run (run 046): `make signoff` from a
-clean clone of commit 4fefcf5, which built both levels from RTL to GDS,
-gave the top one ECO round and ran the project's own checks, followed by
-`signoff` with `--record` and then with `--release` at both levels on
-the same build. The partition it built equals the partition of record
-(run 029): its figures are run 031's to the last digit. All timing is at
-the SS corner (0.63 V, 100 C) for setup and the FF corner for hold, with
-5% OCV and the stated uncertainties. The SRAMs have a typical view only,
-derated by 10%, so every figure through them is an estimate.
+The figures come from the release run (run 055): `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 59d5382, which built
+both levels from RTL to GDS, gave the top one ECO round and ran the
+project's own checks. Its top sign-off step failed only on six rows of
+`signoff/pending` with nothing failing under them; commit 0e0e4cb removed
+them, and `signoff` ran again on the same build. The partition it built
+equals the partition of record (run 029): its figures are run 031's to
+the last digit. All timing is at the SS corner (0.63 V, 100 C) for setup
+and the FF corner for hold, with 5% OCV and the stated uncertainties. The
+SRAMs have a typical view only, derated by 10%, so every figure through
+them is an estimate.
 
 | Target | Limit | tcr_lane | tcr_top | Run |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, also at the release bars (29 passed) | SIGNOFF FAIL on `slack` only (28 passed), one hold endpoint at FF (MISS) | runs/046 |
-| core_clk setup at 1.25 ns, func | 0 ns | +0.189 ns | +0.010 ns at SS | runs/046 |
-| hold, func and shift | 0 ns | +0.007 ns (FF) | -0.0025 ns at FF on 1 of 25,556 endpoints, `scan_in[65]` to `g_strip[0].u_strip.rst_n_reg/SI`, in func and shift; +0.003 ns at TT, +0.011 ns at SS (MISS) | runs/046 |
-| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | 24 ps at SS | clocks check passes: port registers within 37.2 ps of the mean at SS; top registers 595.5 to 671.6 ps at SS, 371.0 to 424.8 ps at FF | runs/031, runs/046 |
-| flat timing across the hierarchy | met | | met in func and shift at SS, TT and FF: setup +0.010 ns at SS, hold +0.005 ns at FF (inside the copies +0.007 ns, crossing +0.007 ns, top +0.005 ns) | runs/046 |
-| signal slew and capacitance | Liberty's and the SDC's limits | pass | pass: worst slew 0.297 ns at SS against 0.32 ns; none over capacitance | runs/046 |
-| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.38% VSS (estimate) | 0.45% VDD, 0.47% VSS (estimate) | runs/031, runs/046 |
-| DRC and LVS | no error class beyond a stock block's | pass (LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/031, runs/046 |
-| scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of at most 700 and the hclk chain; all 82 chains of the die shift | runs/046 |
-| partition utilization | 53% at RTL freeze | 52.9% (55.0% routed) | | runs/038 |
-| die area | freeze outline | 14,157 um2 | 188,368 um2 | runs/046 |
-| channels | at most 12 um | | 11.988 um | runs/046 |
-| SLVT share | at most 35% of cells | 6.4% | 3.3% (5.7% for the die) | runs/046 |
-| placed instances | corrected plan within 10% (23,300, 54,000, 241,000; first estimate about 210,000) | 23,647 | 57,324 in the top; 246,500 in all without fill, decap and taps | runs/046 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and at the release bars (29 passed) | SIGNOFF PASS with `--record` (29 passed); at the release bars not yet ended | runs/055 |
+| core_clk setup at 1.25 ns, func | 0 ns | +0.189 ns | +0.0375 ns at SS | runs/055 |
+| hold, func and shift | 0 ns | +0.007 ns (FF) | +0.0088 ns at FF in func and shift; +0.0205 ns at TT, +0.0336 ns at SS | runs/055 |
+| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | 24 ps at SS | clocks check passes: port registers within 29.1 ps of the mean at SS; top registers 598.2 to 661.9 ps at SS, 373.3 to 416.4 ps at FF | runs/031, runs/055 |
+| flat timing across the hierarchy | met | | met in func and shift at SS, TT and FF: setup +0.038 ns at SS, hold +0.007 ns at FF (inside the copies +0.007 ns, crossing +0.010 ns, top +0.009 ns) | runs/055 |
+| signal slew and capacitance | Liberty's and the SDC's limits | pass | pass: worst slew 0.287 ns at SS against 0.32 ns; none over capacitance | runs/055 |
+| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.38% VSS (estimate) | 0.50% VDD, 0.47% VSS (estimate) | runs/031, runs/055 |
+| DRC and LVS | no error class beyond a stock block's | pass (LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/031, runs/055 |
+| scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of at most 700 and the hclk chain; all 82 chains of the die shift | runs/055 |
+| partition utilization | 53% at RTL freeze | 52.9% (55.0% routed) | | runs/055 |
+| die area | freeze outline | 14,157 um2 | 188,368 um2 | runs/055 |
+| channels | at most 12 um | | 11.988 um | runs/055 |
+| SLVT share | at most 35% of cells | 6.4% | 3.8% (5.8% for the die) | runs/055 |
+| placed instances | corrected plan within 10% (23,300, 54,000, 241,000; first estimate about 210,000) | 23,647 | 58,316 in the top; 247,492 in all without fill, decap and taps | runs/055 |
 | merge_per_cycle | at least 1.0 | | 1.000 | tcr_top bench, test=workload |
 | lookup_latency_cycles | at most 8 | | 7 | tcr_top bench |
 | fifo_read_latency_cycles | at most 1 | 1 | | tcr_lane bench, test=fifo |
 | bank_lookups_per_cycle | at least 0.5 | 0.500 | | tcr_lane bench, test=bank |
 | raw-trace stages | exactly 2 | | 2 (checked in every top run) | tcr_top bench |
-| coverage and mutants | 90% lines and branches; bars of the limits | pass | pass; the two surviving top mutants proved equivalent | runs/014, runs/046 |
+| coverage and mutants | 90% lines and branches; bars of the limits | pass | pass; the two surviving top mutants proved equivalent | runs/014, runs/055 |
 
 ## What is closed and what is open
 
@@ -72,75 +75,57 @@ Closed:
   frozen at commit a122920. The self-checking testbenches of both levels
   pass every run; coverage and mutants pass at both levels and run in CI.
   The two top mutants that survive are proved equivalent at the ports in
-  function mode (`make formal`, passing again in run 046). Freeze outline:
+  function mode (`make formal`, passing again in run 055). Freeze outline:
   partition 107.676 x 130.41 um core (108.108 x 130.95 um abstract) at
   52.9%, die 985.392 x 191.16 um with channels of 11.988 um, both held by
   the limits' die area goals.
-- Release run (run 046): `make signoff` from a clean clone of commit
-  4fefcf5 built both levels to GDS and ran every own check in 4 h 38 min,
-  with one ECO round on the top (1 h 22 min); with the top's sign-off run
-  (42 min) in its planned place it would end at about 5 h 5 min, within
-  the six hours aimed at. Its own steps all passed: scan shift simulation of both levels,
-  four-state reset check, flat timing, measurements, mutant proofs and
-  the hand-off views (31 files). Only its two sign-off steps failed, at
-  once, because `signoff` refuses `--release` and `--record` in one run;
-  they were run by hand on the same build, `--record` first and then
-  `--release` (`make release` runs the second pair since).
-- `tcr_lane`: **SIGNOFF PASS** at the release bars (run 046, 29 passed,
-  its figures equal to the record of run 031). The rebuilt partition
-  equals the partition of record; the ECO stage finds nothing to repair
-  on it. Its scan chains shift in simulation, and in flat timing its
-  copies keep +0.007 ns of hold at FF.
-- `tcr_top`, in run 046: every check but `slack` passes (28 in all,
-  among them electrical, clocks, DRC, LVS, ir at 0.45%/0.47%, levels and
-  goals), and within `slack` every setup item and every hold item but
-  the one below. The south strip's slew misses of runs 041 to 043 are
-  gone (80% less M2 over the strip at global route and in the ECO round's
-  own global route). Flat timing passes every mode and corner. The merge tree's earlier hold misses (run 032),
-  the crossing misses (run 034) and the raw-trace slew (run 039) stay
-  fixed in the flow.
-- The ECO stage repairs only the classes that fail on the level's own
-  extraction and runs rounds until a check-only pass finds nothing
-  (`scripts/eco_rounds.sh`); in run 046 one round took the top from hold
-  -0.0095 ns and one slew pin to nothing it could see.
+- Release run (run 055): `make signoff SIGNOFF_FLAGS=--record` from a
+  clean clone of commit 59d5382 ran in one piece, with no stop, resume or
+  change of the layout scripts. It built both levels to GDS, gave the top
+  one ECO round (1 h 25 min, then a check that found nothing) and passed
+  every own step: scan shift simulation of both levels, four-state reset
+  check, flat timing, measurements, mutant proofs and the hand-off views
+  (31 files). The top was ready for sign-off 4 h 19 min after the start;
+  with its sign-off run (40 min) the critical path is about
+  5 h 0 min, within the six hours aimed at.
+- `tcr_lane`: **SIGNOFF PASS** with `--record` (28 passed) and at the
+  release bars (29 passed, lock and record compared). The rebuilt
+  partition equals the partition of record; the ECO stage finds nothing
+  to repair on it. Its scan chains shift in simulation, and in flat
+  timing its copies keep +0.007 ns of hold at FF.
+- `tcr_top`: **SIGNOFF PASS** with `--record` (29 passed) on
+  run 055's build at commit 0e0e4cb: setup +0.0375 ns, hold +0.0088
+  ns, worst slew 0.287 ns, DRC, LVS, ir (0.50% and 0.47%), clocks, levels and goals. Flat timing passes every mode and corner.
+- The classes that the top's sign-off missed before are fixed in the
+  flow at their causes: the merge tree's hold (run 032), the crossing
+  hold (run 034), the raw-trace slew (run 039), the south strip's M2 legs
+  (run 045), the ECO check's port reference pin, which gave release 1.0
+  its hold miss (commit 5b0e38c, run 052), and the long two-pin legs from
+  placement buffers, which gave run 052 its slew miss (commit 59d5382,
+  runs 054 and 055: every two-pin net over 100 um gets BUFx8 repeaters
+  before global route; no such leg was over the limit in run 055).
 
 Open:
 
-- `tcr_top` is not signed off. Release 1.0 (run 046) missed hold by
-  0.0025 ns at FF on one endpoint, `scan_in[65]` to
-  `g_strip[0].u_strip.rst_n_reg/SI`, which its ECO round did not see. The
-  cause was found in run 052: the ECO check read the SDC before the final
-  report's SPEF, so `at_mean_arrival` picked the port budgets' reference
-  register on clock wires without parasitics. In run 052 that register
-  stood 22 ps before the mean clock arrival at FF and 28 ps at SS, and in
-  run 046 18.7 ps after sign-off's. From commit 5b0e38c the ECO check
-  reads the SDC after the SPEF, and the port hold guard that stood in for
-  the error is gone. On run 052's top, built by the flow of c611f24 with
-  one ECO round at 5b0e38c, sign-off finds hold passing everywhere
-  (+0.0086 ns at FF) and setup at +0.0415 ns. It still gives SIGNOFF FAIL,
-  on one slew pin, `u_offset_history.now_q[20]_reg/D`, at 0.384 ns
-  against 0.32 ns (`signoff/pending`). Every top build has left one such
-  pin on `u_offset_history.now_q`. It is a 45 fF net from a placement
-  buffer in the south strip up 138 um to the register in the north band,
-  with no repeater, and an ECO round that buffers it and routes every net
-  again leaves another. It has not been fixed.
-- Run 052 is not a release run. Its top detailed route was killed once for
-  want of memory and resumed, its ECO stage changed during the run, and
-  its second ECO round (for the slew pin) was stopped for time. Release
-  1.0 stays at commit 4fefcf5, with run 046's figures in the table above
-  and in `runs/signoff.csv`.
-- The top's flow leaves a few hold misses at FF before its ECO round, each
-  build in another unguarded group of the top's registers
-  (`u_steer.bank_q[0]` at -3.4 ps in run 039, run 047;
-  `u_merge_tree.g_level2[0].u_node.left_entry` down to -9.5 ps on 23
-  endpoints in run 046), and each makes the round repair about 2,000
-  endpoints to its 15 ps margin and route every net again. Both groups
-  are guarded in the flow after commit 4fefcf5 (commits 17458a0 and
-  93ff95e). Run 052, built with both guards, left 5 endpoints under zero
-  before its round, all on input paths (worst -10.9 ps,
-  `u_offset_history.value_q[14]_reg/D` from `tbase_value[14]`), and the
-  round still repaired 1,865 endpoints to its margin. A guard on every
-  register stalled global route's hold repair (run 049).
+- The `make signoff` of run 055 did not itself end in SIGNOFF PASS at the
+  top. Its top sign-off step failed on the six slew rows that
+  `signoff/pending` still carried for run 052's miss, since `signoff`
+  fails a pending row with nothing under it; electrical passed under
+  them. The step was stopped, the rows were removed (commit 0e0e4cb,
+  which changes no layout input), and `signoff` ran again on the same
+  build. A single `make signoff` from a clean clone that ends in SIGNOFF
+  PASS at both levels by itself has therefore not been seen yet.
+- The top's run at the release bars (`signoff --release`) on run 055's
+  build had not ended when this was written.
+- The top still needs an ECO round after its layout, and the round routes
+  every net again (1 h 25 min in run 055). Before the round, run 055's top
+  had hold at -2.7 ps at FF (worst at `g_strip[0].u_strip.rst_n_reg/SI`,
+  on an input path) and 79 slew pins, 78 of them on the loads of three
+  high-fanout nets from BUFx10 placement buffers (worst 0.367 ns on
+  `place13167`'s 100 loads), a class that run 052 did not show. The
+  round repaired both (5 buffers on the high-fanout nets, 1,842 hold
+  buffers to its 15 ps margin); the high-fanout class is not fixed in the
+  flow.
 - A round that routes only the touched nets has not routed clean in five
   attempts on three principles: with the kept nets' guides cleared (run 040:
   one repeater, 3 violations kept through the passes; run 041: 11,242
@@ -150,11 +135,8 @@ Open:
   passes, then DRT-1231 on an untouched pin), and with every kept net held
   as fixed special wiring (run 053 on the partition: kept wiring unchanged
   and no DRT-1231, but 6 to 8 violations after five passes, and no faster
-  than the route of every net). The ECO stage routes every
-  net again in each round (1 h 9 min of route in run 046's round), so a
-  round on the top takes 1 h 21 min, not the half hour aimed at.
-- Release 1.0 went out from run 046's build with the top not signed off.
-  Its hand-off views were built by that run from the clean clone.
+  than the route of every net). The round on the top therefore takes
+  about 1 h 25 min, not the half hour aimed at.
 - DRC's unjudged markers fall in 18 stock-block rules. The eighteenth,
   M1.S.4-5, is one marker where the router's via lands on pin A2 of a
   stock `AO31x2` cell (run 035); it was not fixed.
