@@ -63,8 +63,7 @@ are not counted twice.
 The views come from release 1.1 (commit 0e0e4cb, run 055): ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean clone of commit 59d5382, whose layout
 inputs are the same, then ``signoff`` on that build. Both levels give
-SIGNOFF PASS with ``--record``, and the partition also at the release bars;
-the top's run at the release bars had not ended when this was written.
+SIGNOFF PASS with ``--record`` and at the release bars.
 
 Outline and pins
 ----------------

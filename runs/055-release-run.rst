@@ -33,7 +33,7 @@ From the clone's ``build/checks/steps.tsv`` (UTC):
    measures         pass     01:59:58  02:02:24    2 min 26 s 4
    handoff          pass     01:59:58  02:05:07    5 min 09 s 4   (31 files)
    top sign-off     pass     02:00:07  02:40:09   40 min      10  (by hand, --record, at 0e0e4cb)
-   top release      started  02:40:11                         14  (by hand, --release, at 0e0e4cb)
+   top release      pass     02:40:11  03:13:19   33 min      14  (by hand, --release, at 0e0e4cb)
 
 The critical path was the partition (51 min to its views), the top's
 layout (2 h 3 min), its ECO round and check (1 h 25 min) and the top's
@@ -150,5 +150,5 @@ Own checks on the same build:
    hand-off views   PASS   31 files
 
 The top's run at the release bars (``signoff run signoff/tcr_top.toml
---release -j 14``) was started on the same build at 02:40:11 and had not
-ended when this record was written.
+--release -j 14``, by hand on the same build at 0e0e4cb, 1988 s) gave
+SIGNOFF PASS (30 passed, lock and record compared).

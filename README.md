@@ -21,9 +21,7 @@ edges with their pin edges facing the logic between them.
 
 **Release 1.1 is commit 0e0e4cb, built by `make signoff` from a clean
 clone of commit 59d5382, whose layout inputs are the same.** Both levels
-give SIGNOFF PASS with `--record` (run 055). The partition also passes at the release bars (29 passed); the
-top's run at the release bars was started on the same build and had
-not ended when this was written. Release
+give SIGNOFF PASS with `--record` and at the release bars (run 055). Release
 1.0 (commit 4fefcf5, run 046) failed sign-off at the top on one hold
 endpoint and is superseded.
 
@@ -43,7 +41,7 @@ them is an estimate.
 
 | Target | Limit | tcr_lane | tcr_top | Run |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and at the release bars (29 passed) | SIGNOFF PASS with `--record` (29 passed); at the release bars not yet ended | runs/055 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and at the release bars (29 passed) | SIGNOFF PASS with `--record` (29 passed) and at the release bars (30 passed) | runs/055 |
 | core_clk setup at 1.25 ns, func | 0 ns | +0.189 ns | +0.0375 ns at SS | runs/055 |
 | hold, func and shift | 0 ns | +0.007 ns (FF) | +0.0088 ns at FF in func and shift; +0.0205 ns at TT, +0.0336 ns at SS | runs/055 |
 | clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | 24 ps at SS | clocks check passes: port registers within 29.1 ps of the mean at SS; top registers 598.2 to 661.9 ps at SS, 373.3 to 416.4 ps at FF | runs/031, runs/055 |
@@ -93,8 +91,9 @@ Closed:
   partition equals the partition of record; the ECO stage finds nothing
   to repair on it. Its scan chains shift in simulation, and in flat
   timing its copies keep +0.007 ns of hold at FF.
-- `tcr_top`: **SIGNOFF PASS** with `--record` (29 passed) on
-  run 055's build at commit 0e0e4cb: setup +0.0375 ns, hold +0.0088
+- `tcr_top`: **SIGNOFF PASS** with `--record` (29 passed) and at the
+  release bars (30 passed, lock and record compared) on run 055's build at
+  commit 0e0e4cb: setup +0.0375 ns, hold +0.0088
   ns, worst slew 0.287 ns, DRC, LVS, ir (0.50% and 0.47%), clocks, levels and goals. Flat timing passes every mode and corner.
 - The classes that the top's sign-off missed before are fixed in the
   flow at their causes: the merge tree's hold (run 032), the crossing
@@ -115,14 +114,13 @@ Open:
   which changes no layout input), and `signoff` ran again on the same
   build. A single `make signoff` from a clean clone that ends in SIGNOFF
   PASS at both levels by itself has therefore not been seen yet.
-- The top's run at the release bars (`signoff --release`) on run 055's
-  build had not ended when this was written.
 - The top still needs an ECO round after its layout, and the round routes
   every net again (1 h 25 min in run 055). Before the round, run 055's top
   had hold at -2.7 ps at FF (worst at `g_strip[0].u_strip.rst_n_reg/SI`,
-  on an input path) and 79 slew pins, 78 of them on the loads of three
-  high-fanout nets from BUFx10 placement buffers (worst 0.367 ns on
-  `place13167`'s 100 loads), a class that run 052 did not show. The
+  the endpoint of release 1.0's miss) and 79 slew pins, 78 of them on the
+  loads of three high-fanout nets from BUFx10 placement buffers (worst
+  0.367 ns on `place13167`'s 100 loads; in run 052's final database none of
+  their loads was over 0.271 ns). The
   round repaired both (5 buffers on the high-fanout nets, 1,842 hold
   buffers to its 15 ps margin); the high-fanout class is not fixed in the
   flow.
