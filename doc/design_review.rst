@@ -267,3 +267,22 @@ Findings from layout runs
        no overflow, the same slack after repair; run 055, the release
        run: no two-pin net over the limit before the ECO round, and
        sign-off's electrical check passes
+   * - L3
+     - Placement's repair leaves a few nets of 72 to 100 loads behind one
+       BUFx10 in the top's logic. Within about 40 by 10 um the routed
+       wire of such a net holds about 12 kOhm, 3.6 kOhm of it between the
+       driver and the farthest loads, which then end at up to 0.367 ns at
+       SS against 0.32 ns (run 055: 78 pins on three nets before the ECO
+       round). The estimates read them as within the limit, and
+       ``repair_design`` on the extraction split one such net once and
+       then left 85 loads at 0.325 ns, finding the violation and
+       inserting nothing in the next round.
+     - serious
+     - The ECO round cuts the loads of a short net over the slew limit
+       with more than 24 loads into groups of at most 24, each behind a
+       BUFx8 at the group's centre, before ``repair_design``
+       (``flow/common/eco.tcl``). The class still arises before the
+       round; the layout does not prevent it.
+     - run 057: one round of the flow's scripts on run 055's routed top
+       splits the three nets into 12 groups and leaves no slew pin; not
+       yet seen in a release run

@@ -7,7 +7,7 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 006,2026-12-24,tcr_top,placement,,,,,,44478,7157,static drop at the bumps: 2.63/2.38% (VDD/VSS) with bumps over the SRAM columns only; 0.41/0.38% with a third bump column over each partition's middle; partition views estimated
 007,2026-12-24,tcr_top,placement,-0.131,-0.480,0.001,0,,40909,6439,first top placement on partition views from its placement; reset and cfg_enable from single west registers short to partition 7; GR overflow 0
 008,2026-12-24,tcr_top,placement,-0.003,-0.005,0.001,0,,44885,7199,per-partition strip and steering stages; -86 ps before repair on the lane_q read select; band densest cut 624 nets (38% of M4+M6); chains unstitched; partition views estimated
-011,2026-12-24,tcr_top,placement,-0.004,-0.007,0.000,,,,,top chains stitched (15 core_clk chains of 768-769 flops over the 700 limit, hclk on chain 79); functional scan budgets 200 ps; --early crossings and structure pass; partition views estimated
+011,2026-12-24,tcr_top,placement,-0.004,-0.007,0.000,,,,,"top chains stitched (15 core_clk chains of 768-769 flops over the 700 limit, hclk on chain 79); functional scan budgets 200 ps; --early crossings and structure pass; partition views estimated"
 012,2026-12-24,tcr_lane,final,0.129,0.000,0.005,0,0,23331,7655,first whole signoff run on the routed partition (func and shift at SS TT FF): FAIL on structure (lk_desc[48:49] and [126:127] unread) and record (no runs/signoff.csv row) then OPEN with both pending; hold worst at FF; DRC on 36 of 154 windows; area with the SRAMs; layout built at the 300 ps lane budget and timed at 600 ps
 012b,2026-12-24,tcr_lane,final,0.129,0.000,0.005,0,0,23331,7655,whole signoff with --record after the [[allow]] for the four unread lk_desc bits: SIGNOFF PASS (28 passed; N/A frozen antenna rebuilt levels faults record)
 013,2026-12-24,tcr_top,,,,,,,56988,,scan shift simulation in Icarus: tcr_lane 6_final.v 8 chains of 523-524 flops PASS in 53 s; tcr_top netlist written from 5_1_grt.odb with eight routed tcr_lane: shift and flop count (45176) PASS and chain length FAIL (15 core_clk chains of 768-769 over 700; hclk chain 79 of 126) in 733 s; cells are the top's own
@@ -19,7 +19,7 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 015b,2026-12-24,tcr_top,flat timing,-0.395,-104.951,-0.083,,,243684,,routed top and eight routed copies in sta: inside the copies met at every corner; crossing hold -0.063 ns at FF (2438 endpoints); top setup -0.395 ns at SS; 243684 instances without fill decap and taps (MISS against 210000)
 018,2026-12-24,tcr_top,final,-0.359,-103.1,-0.093,0,0,56988,122206,first whole signoff of the routed top (func and shift at SS TT FF): FAIL on slack clocks electrical and ir (bump points of the old die); ir alone passed after the points were rewritten (1.34% VDD 1.08% VSS); DRC LVS equiv bench coverage mutants crossings levels pass
 019,2026-12-25,tcr_top,final,-0.215,-6.992,-0.026,0,0,65479,8660,top rebuilt with 18 scan chains (a122920) and the hand-built core_clk trunk with sub-tree balance (7b5fbff); tree and GR repair met setup and hold at placement and GR estimates; DR clean in 1 h 43 min at 12 threads; nets renamed apart from their buffers (SPEF lost 392 nets' parasitics); two ECO rounds stopped in detailed route (million and 260k violations); flow's final report
-020,2026-12-25,tcr_top,signoff,-0.217,-7.085,-0.121,0,,51821,,second whole signoff of the top (func and shift at SS TT FF): SIGNOFF FAIL (open: slack clocks electrical; failed: levels on the partition PASS older than tcr_pkg.sv, record against run 018 figures); DRC LVS ir equiv mutants and 20 more pass; port skew passes; flat timing top setup -0.256 crossing hold -0.031 at FF; partitions' registers 46 ps after the top's at SS; scan shift PASS on 82 chains; 238517 instances without fill decap and taps (MISS); drop 0.73%/0.76%
+020,2026-12-25,tcr_top,signoff,-0.217,-7.085,-0.121,0,,51821,,"second whole signoff of the top (func and shift at SS TT FF): SIGNOFF FAIL (open: slack clocks electrical; failed: levels on the partition PASS older than tcr_pkg.sv, record against run 018 figures); DRC LVS ir equiv mutants and 20 more pass; port skew passes; flat timing top setup -0.256 crossing hold -0.031 at FF; partitions' registers 46 ps after the top's at SS; scan shift PASS on 82 chains; 238517 instances without fill decap and taps (MISS); drop 0.73%/0.76%"
 021,2026-12-25,tcr_lane,signoff,0.129,,0.005,,,23331,,whole signoff of the unchanged partition layout after the package change for the top's scan chains: SIGNOFF PASS (29 passed); the top's levels check run alone then passed
 023,2026-12-25,tcr_top,final,-0.037,-0.066,-0.024,0,0,65563,8712,top rebuilt at 114da8b with the run 020 fixes (time-base pins level with the band; channels closed during placement; partition clock lead 274 ps; 60 ps setup margin; test_mode repaired; reset hold kept; long hclk leaves split); GR +0.060 ns with no slew violation and no overflow; DR clean in 1 h 33 min at 12 threads; flow final report: 46 slew misses (raw-trace slices); no sign-off run yet
 022,2026-12-25,both,signoff,-0.291,-10.06,-0.019,0,0,65546,8264,make signoff from a clean clone of 972f311: both levels to GDS (lane 68 min; top 3 h 14 min); lane SIGNOFF FAIL (hold -0.004 ns at FF on 3 cfg_timeout endpoints; record) on a rebuilt layout unlike run 012; top SIGNOFF FAIL (failed levels; open slack clocks electrical record; DRC LVS ir pass); scan shift PASS on both levels; flat timing and instance totals FAIL; mutant proofs stopped with the session and passed when run again alone in the same clone (1559 s)
@@ -50,8 +50,9 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 049,2026-12-26,tcr_top,global route,0.061,,,,,,,hold guard of 23 ps on all 11664 top register clock pins at global route only (scratch copy of the release run's tree database; 3 threads): 8591 endpoints under target (mostly SI pins of the merge tree's queues); hold TNS -3839 to -6.9 ps in about 2000 iterations; then stuck at -3.2 ps on one SI endpoint for over 10 minutes (area +0.2%); stopped; not taken into the flow
 046,2026-12-26,both,signoff,0.010,0.000,-0.0025,0,0,,8755,release run: make signoff from a clean clone of 4fefcf5 (4 h 38 min; 12 steps passed; both sign-off steps refused --release with --record and were run by hand: --record then --release); partition rebuilt equal to run 029 and SIGNOFF PASS at the release bars (29 passed); top: layout 2 h 10 min (GR 18 min no overflow; DR 1 h 16 min clean); one ECO round 1 h 21 min (before: setup +0.0117 hold -0.0095 on 23 g_level2 input registers; 1 slew pin; 2017 cells; every net routed) then a clean check; top sign-off SIGNOFF FAIL on slack only: hold -0.0025 ns at FF on scan_in[65] to g_strip[0].u_strip.rst_n_reg/SI (the ECO check read +0.0089: port reference pin 18.7 ps later with both corners loaded); setup +0.0095; slew clean (worst 0.297 ns); ir 0.45%/0.47%; flat timing PASS (setup +0.010; hold +0.005); scan shift both PASS; measures PASS (57324 top; 246500 all); handoff 31 files
 050,2026-12-26,tcr_top,eco,0.0095,,-0.0111,,,,,hold guard of 20 ps on the 364 registers that the core_clk inputs feed (port budgets: the flow's two-corner sessions pick a reference pin 18.7 ps later at FF than sign-off); kept in the ECO stage; every guard now also sets the 38 ps setup uncertainty on its pins (a pin's hold-only figure dropped it: ECO setup +0.0475 instead of +0.0095); ECO check on the release run's final database: hold -0.0111 and the check fails where it passed at +0.0089; no top built with it
-051,2026-12-26,tcr_top,global route,0.060,,,0,,,,commit b05871a's guards read at global route on a scratch copy of the release run's tree database (8 threads): no overflow; 487 slew buffers; setup +60.2 after repair; hold endpoints 82 to 1194; TNS -1753 to -28 ps in 940 iterations, stuck at -7.1 ps on the port-guarded u_lat_stage.u_skid.skid_data_q[21]_reg/SI for over 10 min; stopped; the port guard moved to the ECO stage only
+051,2026-12-26,tcr_top,global route,0.060,,,0,,,,"commit b05871a's guards read at global route on a scratch copy of the release run's tree database (8 threads): no overflow; 487 slew buffers; setup +60.2 after repair; hold endpoints 82 to 1194; TNS -1753 to -28 ps in 940 iterations, stuck at -7.1 ps on the port-guarded u_lat_stage.u_skid.skid_data_q[21]_reg/SI for over 10 min; stopped; the port guard moved to the ECO stage only"
 053,2026-12-26,tcr_lane,eco,0.1947,,0.0098,,8,,,ECO route with every kept net held as fixed special wiring (COREWIRE copies; 20950 nets; stored access points dropped after a crash in dbITerm::setAccessPoint) on run 048's repair (3680 touched nets; scratch; 3 threads): kept wiring unchanged; no DRT-1231; 8 violations after pass 5 (attempt 1) and 6 with three kept nets released (attempt 2); 0 only after the last pass in a run that then crashed; 25 to 28 min a route; not faster than the route of every net; a check_drc beside the release run took 28.7 GB
-052,2026-12-26,both,signoff,0.0415,0.000,0.0086,0,0,,8749,second release run from a clean clone of c611f24 (not one piece): top detailed route killed once for want of memory (a scratch check beside it) and resumed from the saved global route; the ECO check picked the port budgets' reference pin before reading the SPEF (22 ps before the mean at FF and 28 ps at SS: hold -52.4 on 2616 endpoints with the 20 ps guard); fixed at 5b0e38c (SDC read after the SPEF; guard gone: -10.9 on 5 endpoints); clone moved to 5b0e38c; one ECO round (1858 cells; every net routed in 4703 s) then 1 slew pin; second round stopped for time; partition SIGNOFF PASS --record and --release (equal to run 029); top SIGNOFF FAIL: hold passes (+0.0086; run 046 miss gone), setup +0.0415, one slew pin u_offset_history.now_q[20]_reg/D 0.384 ns, and the two obsolete pending hold rows; flat timing PASS (setup +0.042; hold +0.004); scan, measures (57270 top; 246446 all), handoff pass
+052,2026-12-26,both,signoff,0.0415,0.000,0.0086,0,0,,8749,"second release run from a clean clone of c611f24 (not one piece): top detailed route killed once for want of memory (a scratch check beside it) and resumed from the saved global route; the ECO check picked the port budgets' reference pin before reading the SPEF (22 ps before the mean at FF and 28 ps at SS: hold -52.4 on 2616 endpoints with the 20 ps guard); fixed at 5b0e38c (SDC read after the SPEF; guard gone: -10.9 on 5 endpoints); clone moved to 5b0e38c; one ECO round (1858 cells; every net routed in 4703 s) then 1 slew pin; second round stopped for time; partition SIGNOFF PASS --record and --release (equal to run 029); top SIGNOFF FAIL: hold passes (+0.0086; run 046 miss gone), setup +0.0415, one slew pin u_offset_history.now_q[20]_reg/D 0.384 ns, and the two obsolete pending hold rows; flat timing PASS (setup +0.042; hold +0.004); scan, measures (57270 top; 246446 all), handoff pass"
 054,2026-12-26,tcr_top,global route,0.0602,,0.0087,0,,,,long_wires.tcl (every two-pin net over 100 um gets BUFx8 repeaters before global route; paths through a channel round a partition) on a scratch copy of run 052's tree database (4 threads; 21 min): 1180 nets split with 1206 repeaters; two-pin nets over 120 um after repair 190 to 1 and over 100 um 1125 to 13; no overflow; repair_design 355 to 226 slew violations; setup +60.2 ps and hold +8.7 ps after repair (run 052: +61.0 and +8.4); not routed; kept in the flow (59d5382)
 055,2026-12-26,both,signoff,0.0375,0.000,0.0088,0,0,58316,8912,release run: make signoff SIGNOFF_FLAGS=--record from a clean clone of 59d5382 in one piece (about 5 h 0 min on the critical path): partition rebuilt equal to run 029 (SIGNOFF PASS --record 28 and --release 29); top with 1206 long-wire repeaters (no overflow); ECO check: hold -2.7 ps and 79 slew pins (78 on three BUFx10 high-fanout nets; no two-pin leg); one round (1847 cells; every net routed; 1 h 25 min) then a clean check; top sign-off step failed only on six stale pending slew rows; rows removed at 0e0e4cb (no layout input) and sign-off run again on the same build: SIGNOFF PASS --record (29 passed) and --release (30 passed; setup +0.0375; hold +0.0088; worst slew 0.287; ir 0.50%/0.47%; 363.9 mW); flat timing; scan; measures (58316 top; 247492 all); handoff pass
+057,2026-12-27,tcr_top,eco,0.0393,,0.0047,,,,,"ECO rounds with the kept nets held as fixed special wiring on run 055's routed top (scratch; 3 threads): trial a (hold margin 5 ps: 15 cells; 159 touched nets; held route clean in 1,831 s; kept nets unchanged in the DEF) left 13 slew pins on one 85-load net at 0.325 ns that the next round could not repair; trial b (slew margin 25%: 1,038 touched nets) stopped in its second pass for memory; trial d with the flow's new scripts (split of short high-fanout nets into groups of at most 24 before repair_design; guides given back after the held route): 24 cells, 254 touched nets, route clean in 2,253 s, then nothing left to repair (setup +39.3 ps, hold +4.7 ps, 0 slew pins); trial e with the tidied route scripts gave the same (kept nets unchanged in the DEF); a round at 12 threads estimated at about 25 min, not measured"

@@ -10,7 +10,7 @@ if {[env_var_exists_and_non_empty PRE_FINAL_REPORT_TCL]} {
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 foreach name {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-  ECO_REPEATER_CELL ECO_REPEATER_REACH_UM} {
+  ECO_REPEATER_CELL ECO_REPEATER_REACH_UM ECO_SPLIT_FANOUT} {
   if {![env_var_exists_and_non_empty $name]} {
     error "eco: $name is not set in the level's config.mk"
   }
@@ -153,29 +153,6 @@ if {[env_var_exists_and_non_empty ECO_GLOBAL_ROUTE_TCL]} {
   eco_global_route_settings $::env(ECO_GLOBAL_ROUTE_TCL)
 }
 
-# Repair against the extracted wires
-remove_fillers
-global_route -start_incremental
-if {"electrical" in $repair_classes} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-}
-
-# Keep the placement source through repair_timing
-# repair_timing turns a routed design over to the detailed_routing source,
-# so design_is_routed answers no while it runs.
-rename design_is_routed eco_design_is_routed
-proc design_is_routed {args} {
-  return 0
-}
-if {"setup" in $repair_classes} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-}
-if {"hold" in $repair_classes} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-}
-rename design_is_routed {}
-rename eco_design_is_routed design_is_routed
-
 # Return the longest wire segment of a net: length, box and layer
 proc eco_longest_segment {net} {
   set best [list -1]
@@ -204,6 +181,109 @@ proc eco_longest_segment {net} {
   return $best
 }
 
+set dbu [$block getDbUnitsPerMicron]
+
+# Repair against the extracted wires
+remove_fillers
+global_route -start_incremental
+
+# Split the loads of the short nets over the slew limit
+# A net with many loads on short wires can break the limit on the
+# extraction although the estimates passed it, and repair_design does not
+# always mend it: in run 057 repair_design split a BUFx10's 100 loads
+# (0.367 ns at SS) once, the BUFx16f that then drove 85 of them over
+# 142 um of M2 to M6 within about 40 by 10 um left its far loads at
+# 0.325 ns after the route, and in the next round repair_design found the
+# violation and inserted nothing. So before repair_design, such a net,
+# whose longest segment is within half the repeater's reach and which has
+# more than ECO_SPLIT_FANOUT loads, has its loads sorted from west to east
+# and cut into groups of at most that many, each behind a repeater cell at
+# the group's centre, driven by the net's own driver.
+set splits 0
+if {"electrical" in $repair_classes} {
+  set over [dict create]
+  foreach name $slew_pins {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    set net_name [$net getName]
+    if {![dict exists $pins_before $net_name] || [$net getWire] eq "NULL" ||
+        [$net getSigType] eq "CLOCK"} continue
+    dict set over $net_name 1
+  }
+  foreach net_name [dict keys $over] {
+    set net [$block findNet $net_name]
+    set pins {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend pins $pin_name
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}] $pin_name]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {[dict get $pins_before $net_name] ne [lsort $pins]} continue
+    set count [llength $loads]
+    if {$count <= $::env(ECO_SPLIT_FANOUT)} continue
+    lassign [eco_longest_segment $net] length
+    if {$length >= $::env(ECO_REPEATER_REACH_UM) * $dbu / 2.0} continue
+    set groups [expr {($count + $::env(ECO_SPLIT_FANOUT) - 1) / $::env(ECO_SPLIT_FANOUT)}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set load_pins {}
+      foreach load $group {
+        lassign $load x y pin_name
+        incr sum_x $x
+        incr sum_y $y
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {[llength $pin] != 1} {
+          error "eco: no single pin $pin_name on $net_name"
+        }
+        lappend load_pins $pin
+      }
+      set x [expr {double($sum_x) / [llength $group] / $dbu}]
+      set y [expr {double($sum_y) / [llength $group] / $dbu}]
+      set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_REPEATER_CELL) \
+        -load_pins $load_pins -location [list $x $y] -net [get_nets $net_name] \
+        -buffer_name eco_split -net_name eco_split_net]]
+      incr splits
+      set source [[$cell findITerm Y] getNet]
+      if {![$cell rename eco_split_$splits] || ![$source rename eco_split_net_$splits]} {
+        error "eco: split names eco_split_$splits taken"
+      }
+      puts [format "eco: eco_split_%d on %s at (%.2f, %.2f) um before %d of its %d loads" \
+        $splits $net_name $x $y [llength $group] $count]
+    }
+  }
+}
+puts "eco: $splits repeaters before groups of loads"
+if {"electrical" in $repair_classes} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+
+# Keep the placement source through repair_timing
+# repair_timing turns a routed design over to the detailed_routing source,
+# so design_is_routed answers no while it runs.
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
+if {"setup" in $repair_classes} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+}
+if {"hold" in $repair_classes} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+}
+rename design_is_routed {}
+rename eco_design_is_routed design_is_routed
+
 # Split the long wires that still break the slew limit
 # repair_design buffers a net on the platform's wire estimate, which can
 # read a long channel crossing as within reach. In run 037 a buffer that
@@ -214,7 +294,6 @@ proc eco_longest_segment {net} {
 # repeater's reach, gets a repeater at the middle of that segment, which is
 # on the way from the driver to the far loads on a two-pin net. Nets that
 # repair changed are timed on estimates and are left to the next round.
-set dbu [$block getDbUnitsPerMicron]
 set repeaters 0
 if {"electrical" in $repair_classes} {
   set split [dict create]
@@ -262,6 +341,7 @@ if {"electrical" in $repair_classes} {
   }
 }
 puts "eco: $repeaters repeaters on long wires"
+
 puts "eco: timing after repair, on estimates for the changed nets"
 report_worst_slack -max
 report_worst_slack -min

@@ -79,3 +79,7 @@ export ECO_HOLD_MARGIN = 15
 # 0.24 ns at SS on the extracted wire (run 036).
 export ECO_REPEATER_CELL = BUFx8_ASAP7_75t_R
 export ECO_REPEATER_REACH_UM = 120
+# A short net over the slew limit with more loads than this has them cut
+# into groups of at most this many, each behind a repeater (run 057: 85
+# loads within about 40 by 10 um, 0.325 ns at SS after repair).
+export ECO_SPLIT_FANOUT = 24

@@ -191,13 +191,25 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 15
+# A round routes only its touched nets, with every kept net held as it was
+# routed (eco_route_held.tcl), so only the new nets' wires differ from the
+# extraction that the repair reads. On run 055's routed top a round with a
+# 5 ps margin inserted 10 hold buffers for its 10 endpoints under 5 ps and
+# left hold at +3.7 ps at FF after the route (run 057). The 15 ps margin
+# served the routes of every net, which move every wire; in run 055 it
+# inserted 1,842 hold buffers, and a round of 1,038 touched nets took the
+# held route's first pass 2.5 times as long as one of 159 (run 057).
+export ECO_HOLD_MARGIN = 5
 # A load pin still over the slew limit on the extraction, on a net whose
 # longest segment is beyond half the reach, gets this repeater at the
 # middle of that segment. A BUFx8 reaches 120 um on any of M2 to M7 within
 # 0.24 ns at SS on the extracted wire (run 036).
 export ECO_REPEATER_CELL = BUFx8_ASAP7_75t_R
 export ECO_REPEATER_REACH_UM = 120
+# A short net over the slew limit with more loads than this has them cut
+# into groups of at most this many, each behind a repeater (run 057: 85
+# loads within about 40 by 10 um, 0.325 ns at SS after repair).
+export ECO_SPLIT_FANOUT = 24
 # The round's global route keeps 80% of M2 off the south strip, as the
 # flow's does (strip_layers.tcl, run 045)
 export ECO_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/strip_layers.tcl

@@ -114,27 +114,23 @@ Open:
   which changes no layout input), and `signoff` ran again on the same
   build. A single `make signoff` from a clean clone that ends in SIGNOFF
   PASS at both levels by itself has therefore not been seen yet.
-- The top still needs an ECO round after its layout, and the round routes
-  every net again (1 h 25 min in run 055). Before the round, run 055's top
-  had hold at -2.7 ps at FF (worst at `g_strip[0].u_strip.rst_n_reg/SI`,
-  the endpoint of release 1.0's miss) and 79 slew pins, 78 of them on the
-  loads of three high-fanout nets from BUFx10 placement buffers (worst
-  0.367 ns on `place13167`'s 100 loads; in run 052's final database none of
-  their loads was over 0.271 ns). The
-  round repaired both (5 buffers on the high-fanout nets, 1,842 hold
-  buffers to its 15 ps margin); the high-fanout class is not fixed in the
-  flow.
-- A round that routes only the touched nets has not routed clean in five
-  attempts on three principles: with the kept nets' guides cleared (run 040:
-  one repeater, 3 violations kept through the passes; run 041: 11,242
-  nets, 12,510 violations at 30% of the first pass; run 043: 82 nets,
-  1,399 after the first pass) and with every guide kept, the router's own
-  incremental mode (run 048 on the partition: 307 violations after two
-  passes, then DRT-1231 on an untouched pin), and with every kept net held
-  as fixed special wiring (run 053 on the partition: kept wiring unchanged
-  and no DRT-1231, but 6 to 8 violations after five passes, and no faster
-  than the route of every net). The round on the top therefore takes
-  about 1 h 25 min, not the half hour aimed at.
+- The top still needs an ECO round after its layout. Before the round,
+  run 055's top had hold at -2.7 ps at FF (worst at
+  `g_strip[0].u_strip.rst_n_reg/SI`) and 79 slew pins, 78 of them on the
+  loads of three nets of 72 to 100 loads behind BUFx10 placement buffers
+  (worst 0.367 ns). The layout does not prevent that high-fanout class;
+  the round repairs it.
+- The ECO stage was changed after release 1.1 and has not yet run in a
+  release run. A round now routes only its touched nets, with every
+  other net held as fixed special wiring, and cuts short high-fanout nets
+  over the slew limit into groups of at most 24 loads; the top's hold
+  margin for a round is 5 ps. On run 055's routed top, one such round of
+  the flow's scripts (24 cells, 254 touched nets) routed clean and left
+  nothing to repair: setup +39.3 ps, hold +4.7 ps, no slew pin (run 057,
+  at 3 threads in a scratch folder, about 51 minutes). At the 12 threads
+  of `make signoff` the round is estimated at about 25 minutes, against
+  1 h 25 min for run 055's round of every net; that is not measured, and
+  `signoff` has not judged a database from such a round.
 - DRC's unjudged markers fall in 18 stock-block rules. The eighteenth,
   M1.S.4-5, is one marker where the router's via lands on pin A2 of a
   stock `AO31x2` cell (run 035); it was not fixed.
@@ -156,7 +152,7 @@ package `rumur`.
 | `make release` | `signoff --release` on the build that `make signoff SIGNOFF_FLAGS=--record` left, the partition first, then the top; a release compares its figures with that record, and `signoff` refuses `--release` and `--record` in one run |
 | `make tcr_lane-final`, `make tcr_lane-views` | the partition to GDS, and its LEF abstract and SS, TT and FF timing views, each corner in a session of its own |
 | `make tcr_top-final` | the top to GDS on the partition's views |
-| `make tcr_top-eco`, `make tcr_lane-eco` | one ECO round on a routed level: repair of the classes that fail on the final report's extraction, with every existing cell locked, and a repeater on each long wire still over the slew limit; detailed route of every net again (the touched nets alone only when `ECO_ROUTE_MAX_NETS` is set above their number, which has not routed clean); then the final report and GDS again. A level that passes gets no round |
+| `make tcr_top-eco`, `make tcr_lane-eco` | one ECO round on a routed level: repair of the classes that fail on the final report's extraction, with every existing cell locked, the loads of each short high-fanout net over the slew limit cut into groups behind repeaters, and a repeater on each long wire still over the slew limit; detailed route of the touched nets alone with every other net held as it was routed (`flow/common/eco_route_held.tcl`), or of every net when more than 2,000 nets were touched or the held route fails; then the final report and GDS again. A level that passes gets no round |
 | `scripts/eco_rounds.sh LEVEL N` | ECO rounds on a level until one finds nothing to repair, at most N rounds and a check-only pass (`ECO_CHECK_ONLY=1`) |
 | `make handoff` | the hand-off views of both levels from the routed databases in `build/handoff`: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF, stand-alone SDC for func and shift, the kit set-up script and a manifest |
 | `make tcr_top-net-names` | renames the nets that a database built before commit d93dfc4 named as their buffers, then the final report and GDS again |
