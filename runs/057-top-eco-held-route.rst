@@ -144,8 +144,28 @@ those scripts on a fresh copy of run 055's final database:
   58,077 kept nets, are written identically before and after the route;
   all 254 touched nets are routed.
 
-Not run on trial e's database when this record was written: ``signoff``,
-flat timing, and a round at 12 threads.
+``signoff`` on trial e's database, restricted to four checks (``signoff
+run signoff/tcr_top.toml -j 3 --only electrical,slack,clocks,lvs`` with
+``-D top=`` the scratch results and ``-D lane=`` run 055's partition
+views; such a run is no sign-off), 08:14 to 09:02 beside run 056:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items   worst slew place12973/A 0.279 ns at SS, _65261_/B 0.268 ns at FF
+   PASS  slack        30 of 30 items   setup +0.039334 ns at SS (g_leaf[4].u_queue.head[44] to
+                                       g_leaf[5].u_queue.head[9]); hold +0.002833 ns at FF
+                                       (scan_in[65] to g_strip[0].u_strip.rst_n_reg/SI), func and shift
+   PASS  clocks       16 of 16 items
+   PASS  lvs          7 of 7 items
+   SIGNOFF PARTIAL tcr_top (not signed off): 4 passed
+
+Sign-off reads the worst hold 1.9 ps under the ECO check's +4.7 ps, on
+the input path into ``g_strip[0].u_strip.rst_n_reg/SI`` that gave
+release 1.0 its miss; it passes, with less room than the +8.8 ps that run
+055's round of every net left at its 15 ps margin.
+
+Not run on trial e's database: DRC and the rest of ``signoff``, flat
+timing, and a round at 12 threads.
 
 Decided
 -------

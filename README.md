@@ -129,8 +129,10 @@ Open:
   nothing to repair: setup +39.3 ps, hold +4.7 ps, no slew pin (run 057,
   at 3 threads in a scratch folder, about 51 minutes). At the 12 threads
   of `make signoff` the round is estimated at about 25 minutes, against
-  1 h 25 min for run 055's round of every net; that is not measured, and
-  `signoff` has not judged a database from such a round.
+  1 h 25 min for run 055's round of every net; that is not measured.
+  `signoff` restricted to electrical, slack, clocks and LVS passed on the
+  round's database (setup +0.0393 ns, hold +0.0028 ns at FF, worst slew
+  0.279 ns); DRC, the rest of `signoff` and flat timing were not run on it.
 - DRC's unjudged markers fall in 18 stock-block rules. The eighteenth,
   M1.S.4-5, is one marker where the router's via lands on pin A2 of a
   stock `AO31x2` cell (run 035); it was not fixed.
