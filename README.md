@@ -21,46 +21,51 @@ edges with their pin edges facing the logic between them.
 
 **Release 1.1 is commit 0e0e4cb, built by `make signoff` from a clean
 clone of commit 59d5382, whose layout inputs are the same.** Both levels
-give SIGNOFF PASS with `--record` and at the release bars (run 055). Release
-1.0 (commit 4fefcf5, run 046) failed sign-off at the top on one hold
-endpoint and is superseded.
+give SIGNOFF PASS with `--record` and at the release bars (run 055). Run
+056, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+39499a0, which has the same layout inputs and `signoff/pending`, rebuilt
+the same top database bit for bit and ended in SIGNOFF PASS at both levels
+by itself, in one piece. Release 1.0 (commit 4fefcf5, run 046) failed
+sign-off at the top on one hold endpoint and is superseded. The ECO stage
+was changed after these runs (commit b5816a5, run 057); no release run has
+used it yet.
 
 ## Targets and results
 
-The figures come from the release run (run 055): `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 59d5382, which built
-both levels from RTL to GDS, gave the top one ECO round and ran the
-project's own checks. Its top sign-off step failed only on six rows of
-`signoff/pending` with nothing failing under them; commit 0e0e4cb removed
-them, and `signoff` ran again on the same build. The partition it built
-equals the partition of record (run 029): its figures are run 031's to
-the last digit. All timing is at the SS corner (0.63 V, 100 C) for setup
+The figures come from run 056: `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of commit 39499a0, which built both levels from RTL to
+GDS, gave the top one ECO round, ran `signoff` at both levels and the
+project's own checks, all in one piece. They equal run 055's, the release
+run of release 1.1, whose top database run 056 rebuilt bit for bit; the
+release-bar runs are run 055's at the top and run 056's at the partition.
+The partition equals the partition of record (run 029): its figures are
+run 031's to the last digit. All timing is at the SS corner (0.63 V, 100 C) for setup
 and the FF corner for hold, with 5% OCV and the stated uncertainties. The
 SRAMs have a typical view only, derated by 10%, so every figure through
 them is an estimate.
 
 | Target | Limit | tcr_lane | tcr_top | Run |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and at the release bars (29 passed) | SIGNOFF PASS with `--record` (29 passed) and at the release bars (30 passed) | runs/055 |
-| core_clk setup at 1.25 ns, func | 0 ns | +0.189 ns | +0.0375 ns at SS | runs/055 |
-| hold, func and shift | 0 ns | +0.007 ns (FF) | +0.0088 ns at FF in func and shift; +0.0205 ns at TT, +0.0336 ns at SS | runs/055 |
-| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | 24 ps at SS | clocks check passes: port registers within 29.1 ps of the mean at SS; top registers 598.2 to 661.9 ps at SS, 373.3 to 416.4 ps at FF | runs/031, runs/055 |
-| flat timing across the hierarchy | met | | met in func and shift at SS, TT and FF: setup +0.038 ns at SS, hold +0.007 ns at FF (inside the copies +0.007 ns, crossing +0.010 ns, top +0.009 ns) | runs/055 |
-| signal slew and capacitance | Liberty's and the SDC's limits | pass | pass: worst slew 0.287 ns at SS against 0.32 ns; none over capacitance | runs/055 |
-| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.38% VSS (estimate) | 0.50% VDD, 0.47% VSS (estimate) | runs/031, runs/055 |
-| DRC and LVS | no error class beyond a stock block's | pass (LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/031, runs/055 |
-| scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of at most 700 and the hclk chain; all 82 chains of the die shift | runs/055 |
-| partition utilization | 53% at RTL freeze | 52.9% (55.0% routed) | | runs/055 |
-| die area | freeze outline | 14,157 um2 | 188,368 um2 | runs/055 |
-| channels | at most 12 um | | 11.988 um | runs/055 |
-| SLVT share | at most 35% of cells | 6.4% | 3.8% (5.8% for the die) | runs/055 |
-| placed instances | corrected plan within 10% (23,300, 54,000, 241,000; first estimate about 210,000) | 23,647 | 58,316 in the top; 247,492 in all without fill, decap and taps | runs/055 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and at the release bars (29 passed) | SIGNOFF PASS with `--record` (29 passed); at the release bars 30 passed on run 055's identical build | runs/056, runs/055 |
+| core_clk setup at 1.25 ns, func | 0 ns | +0.189 ns | +0.0375 ns at SS | runs/056 |
+| hold, func and shift | 0 ns | +0.007 ns (FF) | +0.0088 ns at FF in func and shift; +0.0205 ns at TT, +0.0336 ns at SS | runs/056 |
+| clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | 24 ps at SS | clocks check passes: port registers within 29.1 ps of the mean at SS; top registers 598.2 to 661.9 ps at SS, 373.3 to 416.4 ps at FF | runs/031, runs/056 |
+| flat timing across the hierarchy | met | | met in func and shift at SS, TT and FF: setup +0.038 ns at SS, hold +0.007 ns at FF (inside the copies +0.007 ns, crossing +0.010 ns, top +0.009 ns) | runs/056 |
+| signal slew and capacitance | Liberty's and the SDC's limits | pass | pass: worst slew 0.287 ns at SS against 0.32 ns; none over capacitance | runs/056 |
+| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.38% VSS (estimate) | 0.50% VDD, 0.47% VSS (estimate) | runs/031, runs/056 |
+| DRC and LVS | no error class beyond a stock block's | pass (LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/031, runs/056 |
+| scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of at most 700 and the hclk chain; all 82 chains of the die shift | runs/056 |
+| partition utilization | 53% at RTL freeze | 52.9% (55.0% routed) | | runs/056 |
+| die area | freeze outline | 14,157 um2 | 188,368 um2 | runs/056 |
+| channels | at most 12 um | | 11.988 um | runs/056 |
+| SLVT share | at most 35% of cells | 6.4% | 3.8% (5.8% for the die) | runs/056 |
+| placed instances | corrected plan within 10% (23,300, 54,000, 241,000; first estimate about 210,000) | 23,647 | 58,316 in the top; 247,492 in all without fill, decap and taps | runs/056 |
 | merge_per_cycle | at least 1.0 | | 1.000 | tcr_top bench, test=workload |
 | lookup_latency_cycles | at most 8 | | 7 | tcr_top bench |
 | fifo_read_latency_cycles | at most 1 | 1 | | tcr_lane bench, test=fifo |
 | bank_lookups_per_cycle | at least 0.5 | 0.500 | | tcr_lane bench, test=bank |
 | raw-trace stages | exactly 2 | | 2 (checked in every top run) | tcr_top bench |
-| coverage and mutants | 90% lines and branches; bars of the limits | pass | pass; the two surviving top mutants proved equivalent | runs/014, runs/055 |
+| coverage and mutants | 90% lines and branches; bars of the limits | pass | pass; the two surviving top mutants proved equivalent | runs/014, runs/056 |
 
 ## What is closed and what is open
 
@@ -77,24 +82,25 @@ Closed:
   partition 107.676 x 130.41 um core (108.108 x 130.95 um abstract) at
   52.9%, die 985.392 x 191.16 um with channels of 11.988 um, both held by
   the limits' die area goals.
-- Release run (run 055): `make signoff SIGNOFF_FLAGS=--record` from a
-  clean clone of commit 59d5382 ran in one piece, with no stop, resume or
-  change of the layout scripts. It built both levels to GDS, gave the top
-  one ECO round (1 h 25 min, then a check that found nothing) and passed
-  every own step: scan shift simulation of both levels, four-state reset
-  check, flat timing, measurements, mutant proofs and the hand-off views
-  (31 files). The top was ready for sign-off 4 h 19 min after the start;
-  with its sign-off run (40 min) the critical path is about
-  5 h 0 min, within the six hours aimed at.
+- Run 056: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+  commit 39499a0 ran in one piece, with no stop, resume or change, and
+  ended with every step passing: both levels built to GDS, the top's ECO
+  round (then a check that found nothing), SIGNOFF PASS at `tcr_lane` and
+  `tcr_top`, and every own step: scan shift simulation of both levels,
+  four-state reset check, flat timing, measurements, mutant proofs and the
+  hand-off views. It took 5 h 58 min, within the six hours aimed at, with the ECO trials of run 057
+  running beside it; run 055, the same build with nothing beside its
+  routes, had a critical path of about 5 h 0 min.
 - `tcr_lane`: **SIGNOFF PASS** with `--record` (28 passed) and at the
   release bars (29 passed, lock and record compared). The rebuilt
   partition equals the partition of record; the ECO stage finds nothing
   to repair on it. Its scan chains shift in simulation, and in flat
   timing its copies keep +0.007 ns of hold at FF.
-- `tcr_top`: **SIGNOFF PASS** with `--record` (29 passed) and at the
-  release bars (30 passed, lock and record compared) on run 055's build at
-  commit 0e0e4cb: setup +0.0375 ns, hold +0.0088
-  ns, worst slew 0.287 ns, DRC, LVS, ir (0.50% and 0.47%), clocks, levels and goals. Flat timing passes every mode and corner.
+- `tcr_top`: **SIGNOFF PASS** with `--record` (29 passed) in run 056, and
+  at the release bars (30 passed, lock and record compared) on run 055's
+  identical build: setup +0.0375 ns, hold +0.0088 ns, worst slew 0.287 ns,
+  DRC, LVS, ir (0.50% and 0.47%), clocks, levels and goals. Flat timing
+  passes every mode and corner.
 - The classes that the top's sign-off missed before are fixed in the
   flow at their causes: the merge tree's hold (run 032), the crossing
   hold (run 034), the raw-trace slew (run 039), the south strip's M2 legs
@@ -106,14 +112,6 @@ Closed:
 
 Open:
 
-- The `make signoff` of run 055 did not itself end in SIGNOFF PASS at the
-  top. Its top sign-off step failed on the six slew rows that
-  `signoff/pending` still carried for run 052's miss, since `signoff`
-  fails a pending row with nothing under it; electrical passed under
-  them. The step was stopped, the rows were removed (commit 0e0e4cb,
-  which changes no layout input), and `signoff` ran again on the same
-  build. A single `make signoff` from a clean clone that ends in SIGNOFF
-  PASS at both levels by itself has therefore not been seen yet.
 - The top still needs an ECO round after its layout. Before the round,
   run 055's top had hold at -2.7 ps at FF (worst at
   `g_strip[0].u_strip.rst_n_reg/SI`) and 79 slew pins, 78 of them on the
