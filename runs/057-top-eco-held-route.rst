@@ -117,11 +117,8 @@ final database, at 3 threads beside run 056's detailed route:
 One round of the flow's scripts left nothing for the check. The round took
 about 51 minutes at 3 threads (repair 3 min 40 s, route 37 min 53 s, final
 report 9 min 36 s), with its first passes slowed by run 056's detailed
-route on the other 12 cores. At the 12 threads of ``make signoff`` it was
-not run; from the router's CPU time (about 103 minutes, pin access
-included) and the repair and report, which gain little from threads, a
-round would take about 25 minutes, against 1 h 25 min for run 055's round
-of every net. That figure is an estimate until a release run measures it.
+route on the other 12 cores. At the 12 threads of ``make signoff`` the same
+round took 24 min 42 s (trial f below).
 
 Trial e: the same after the route scripts were tidied
 -----------------------------------------------------
@@ -164,8 +161,26 @@ the input path into ``g_strip[0].u_strip.rst_n_reg/SI`` that gave
 release 1.0 its miss; it passes, with less room than the +8.8 ps that run
 055's round of every net left at its 15 ps margin.
 
-Not run on trial e's database: DRC and the rest of ``signoff``, flat
-timing, and a round at 12 threads.
+Not run on trial e's database: DRC and the rest of ``signoff``, and flat
+timing.
+
+Trial f: one round at 12 threads, timed
+---------------------------------------
+
+The committed scripts as ``make tcr_top-eco`` runs them (``eco.tcl``,
+``eco_route.sh``, the final report and GDS), at ``NUM_CORES=12`` with
+nothing else running, on a fresh copy of run 055's final database, after
+run 056 had ended:
+
+.. code-block:: text
+
+   repair                      159 s    24 cells, 254 touched nets (as in trials d and e)
+   held route (eco_route.sh)   742 s    pin access 1 min 20 s; passes 1,360, 222, 118, 14, 2, 2, 0
+                                        (the same counts as at 3 threads); router 9 min 43 s,
+                                        86 min of CPU time; peak 16.5 GB
+   final report and GDS        581 s
+   round                     1,482 s    24 min 42 s, against 1 h 25 min for run 055's round of every net
+   check                       172 s    setup +39.3 ps, hold +4.7 ps at FF, 0 slew pins: nothing to repair
 
 Decided
 -------

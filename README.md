@@ -125,9 +125,9 @@ Open:
   margin for a round is 5 ps. On run 055's routed top, one such round of
   the flow's scripts (24 cells, 254 touched nets) routed clean and left
   nothing to repair: setup +39.3 ps, hold +4.7 ps, no slew pin (run 057,
-  at 3 threads in a scratch folder, about 51 minutes). At the 12 threads
-  of `make signoff` the round is estimated at about 25 minutes, against
-  1 h 25 min for run 055's round of every net; that is not measured.
+  in a scratch folder). At the 12 threads of `make signoff` that round
+  took 24 min 42 s with its final report and GDS, against 1 h 25 min for
+  run 055's round of every net; a release run has not yet measured it.
   `signoff` restricted to electrical, slack, clocks and LVS passed on the
   round's database (setup +0.0393 ns, hold +0.0028 ns at FF, worst slew
   0.279 ns); DRC, the rest of `signoff` and flat timing were not run on it.
