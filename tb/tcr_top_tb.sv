@@ -1413,6 +1413,12 @@ module tcr_top_tb;
   longint ahb_finished[int];
   int data_phase_cycles;
   int hclk_since_release;
+  int offer_from;
+  longint hclk_release;
+  int hclk_in_reset;
+  int hresets_checked;
+  int hreset_falls;
+  bit hreadyout_low_seen;
   bit hresp_previous;
   bit hreadyout_previous;
   int ahb_core_longest;
@@ -1461,11 +1467,44 @@ module tcr_top_tb;
     end
   endfunction
 
+  function automatic void take_request();
+    address_phase = ahb_requests.pop_front();
+    address_active = 1;
+    ahb_started[address_phase.id] = hcycle;
+  endfunction
+
+  // Drop the bus as soon as hresetn falls, since the master shares it. The
+  // power-up reset is left out so that no run's random stream depends on the
+  // simulator's start values.
+  always @(negedge hresetn) begin : ahb_master_reset
+    if ($realtime > 0) begin
+      hreset_falls++;
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+      ahb_hwrite <= 1'b0;
+      ahb_hwdata <= rand32();
+    end
+  end
+
+  // Check that the slave is ready while in reset. It enters reset at the
+  // first edge that samples hresetn low, so the check starts at the second.
+  always @(posedge hclk) begin : hreadyout_monitor
+    if (hresetn) begin
+      hclk_in_reset = 0;
+      hreadyout_low_seen = 0;
+    end else begin
+      hclk_in_reset++;
+      if (hclk_in_reset == 2) hresets_checked++;
+      if (hclk_in_reset >= 2 && !ahb_hreadyout && !hreadyout_low_seen) begin
+        hreadyout_low_seen = 1;
+        fail($sformatf("ahb_hreadyout low at hclk %0d, %0d edges after hresetn fell", hcycle, hclk_in_reset));
+      end
+    end
+  end
+
   always @(posedge hclk) begin : ahb_master
     if (!hresetn) begin
-      // The master shares hresetn and abandons its transfers. It still drives
-      // the data of a write whose address phase the slave may have taken.
-      if (address_active && address_phase.write) ahb_hwdata <= address_phase.value;
+      // Abandon every transfer in reset
       if (data_active) ahb_retire(data_phase, 32'h0, 1'b1, 1'b1);
       if (address_active) ahb_retire(address_phase, 32'h0, 1'b1, 1'b1);
       address_active = 0;
@@ -1477,6 +1516,7 @@ module tcr_top_tb;
       if (hresp_previous && ahb_hresp && hcycle > 3) fail("ahb_hresp high while hresetn is low");
     end else begin
       if (hclk_since_release < 1000000) hclk_since_release++;
+      if (hclk_since_release == 1) hclk_release = hcycle;
 
       // Response shape: ERROR takes two cycles, an idle slave answers at once
       if (hclk_since_release > 4) begin
@@ -1491,24 +1531,28 @@ module tcr_top_tb;
         if (data_phase_cycles == 2000) fail($sformatf("access to %h never completed", data_phase.address));
       end
 
+      // The slave takes a transfer from the fourth edge that samples hresetn
+      // high, so nothing is offered before that edge
       if (ahb_hreadyout || data_phase_cycles >= 2000) begin
         if (data_active) ahb_retire(data_phase, ahb_hrdata, ahb_hresp, data_phase_cycles >= 2000);
         data_phase_cycles = 0;
         data_active = address_active;
         data_phase = address_phase;
         address_active = 0;
-
-        // A new access waits until the slave is out of reset (two to three cycles)
-        if (ahb_requests.size() > 0 && hclk_since_release >= 3) begin
-          address_phase = ahb_requests.pop_front();
-          address_active = 1;
-          ahb_started[address_phase.id] = hcycle;
-        end
+        if (ahb_requests.size() > 0 && hclk_since_release >= offer_from) take_request();
         ahb_hsel <= address_active;
         ahb_htrans <= address_active ? 2'b10 : 2'b00;
         ahb_hwrite <= address_active && address_phase.write;
         ahb_haddr <= address_active ? address_phase.address : 12'(rand32() & 32'hFFC);
         ahb_hwdata <= (data_active && data_phase.write) ? data_phase.value : rand32();
+      end else if (!data_active && !address_active && ahb_requests.size() > 0 && hclk_since_release >= offer_from) begin
+        // Offer an access on an idle bus while HREADY is low. It is then
+        // held until HREADY is high, as AHB-Lite allows.
+        take_request();
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_hwrite <= address_phase.write;
+        ahb_haddr <= address_phase.address;
       end
     end
     hresp_previous = ahb_hresp;
@@ -2736,12 +2780,36 @@ module tcr_top_tb;
     reg_write(REG_TIMEOUT, TIMEOUT_RESET);
   endtask
 
+  // Cut a write by hresetn in the cycle after its address phase
+  task automatic write_cut_by_hreset(logic [11:0] address, logic [31:0] held, logic [31:0] written, real delay_ns);
+    logic [31:0] value;
+    int id;
+    reg_write(address, held);
+    @(posedge hclk);
+    #(0.1);
+    id = ahb_issue(1, CHECK_NONE, address, written, 0);
+    wait (address_active && address_phase.id == id);
+    @(posedge hclk);
+    #(delay_ns);
+    if (ahb_hreadyout) fail($sformatf("write to %h not taken before hresetn fell", address));
+    pulse_hreset(RESET_MIN_NS);
+    id = ahb_issue(0, CHECK_OKAY, address, 0, 0);
+    ahb_wait(id);
+    value = ahb_data[id];
+    if (!ahb_error[id] && value != held && value != written)
+      fail($sformatf("register %h reads %h after a write of %h cut by hresetn %0.1f ns after its address phase, expected %h or %h",
+                     address, value, written, delay_ns, held, written));
+    if (address == REG_TIMEOUT) timeout_setting = value;
+    if (address == REG_CTRL) enable_setting = value[0];
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] previous;
     int id;
     int answered_error;
     int answered_okay;
+    string access_names[4] = '{"TIMEOUT read", "TIMEOUT write", "CORE_STATE read", "TIMEOUT read"};
 
     $display("resets: both at 40 ns together from power-up");
     fork
@@ -2875,6 +2943,85 @@ module tcr_top_tb;
     end
     reg_write(REG_TIMEOUT, TIMEOUT_RESET);
 
+    $display("resets: hresetn between the address and data phase of a core write");
+    for (int step = 0; step < 10; step++) begin
+      if (step % 2 == 0) write_cut_by_hreset(REG_TIMEOUT, TIMEOUT_RESET, 32'h0AAA_AAAA, 0.3 + 0.8 * real'(step / 2));
+      else write_cut_by_hreset(REG_CTRL, 32'h1, 32'h0, 0.3 + 0.8 * real'(step / 2));
+    end
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_TIMEOUT, TIMEOUT_RESET);
+
+    $display("resets: core register accesses at the earliest edge after hresetn alone");
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] held;
+      logic [31:0] written;
+      int first;
+      int edge_offset;
+      held = 32'h0000_4100 + 32'(round);
+      written = 32'h0050_0000 + 32'(round);
+      reg_write(REG_TIMEOUT, held);
+      wait_cycles(rand_range(1, 8));
+      #(real'(rand_range(0, 1249)) / 1000.0);
+
+      // Queue the accesses while hresetn is low
+      hresetn = 1'b0;
+      #(RESET_MIN_NS / 2.0);
+      first = ahb_issue(0, CHECK_NONE, REG_TIMEOUT, 0, 0);
+      void'(ahb_issue(1, CHECK_NONE, REG_TIMEOUT, written, 0));
+      void'(ahb_issue(0, CHECK_NONE, REG_CORE_STATE, 0, 0));
+      void'(ahb_issue(0, CHECK_NONE, REG_TIMEOUT, 0, 0));
+      #(RESET_MIN_NS / 2.0);
+      hresetn = 1'b1;
+      ahb_wait(first + 3);
+
+      // Check the offer edge, then each answer
+      edge_offset = int'(ahb_started[first] + 1 - hclk_release);
+      if (edge_offset != 3) fail($sformatf("first access offered at edge k + %0d after hresetn, expected k + 3", edge_offset));
+      for (int n = 0; n < 4; n++)
+        if (ahb_error[first + n])
+          fail($sformatf("%s at edge k + %0d after hresetn alone answered ERROR", access_names[n],
+                         ahb_started[first + n] + 1 - hclk_release));
+      if (!ahb_error[first] && ahb_data[first] != held)
+        fail($sformatf("TIMEOUT reads %h after hresetn alone, expected %h", ahb_data[first], held));
+      if (!ahb_error[first + 2] && ahb_data[first + 2][0] != 1'b0)
+        fail($sformatf("CORE_STATE reads %h after hresetn alone, expected 0", ahb_data[first + 2]));
+      if (!ahb_error[first + 3] && ahb_data[first + 3] != written)
+        fail($sformatf("TIMEOUT reads %h after a write of %h, expected %h", ahb_data[first + 3], written, written));
+    end
+
+    // Read CORE_STATE first at the earliest edge
+    wait_cycles(rand_range(1, 8));
+    #(real'(rand_range(0, 1249)) / 1000.0);
+    hresetn = 1'b0;
+    #(RESET_MIN_NS / 2.0);
+    id = ahb_issue(0, CHECK_NONE, REG_CORE_STATE, 0, 0);
+    #(RESET_MIN_NS / 2.0);
+    hresetn = 1'b1;
+    ahb_wait(id);
+    if (ahb_error[id] || ahb_data[id][0] != 1'b0)
+      fail($sformatf("CORE_STATE read first at edge k + %0d after hresetn alone answered %s with %h, expected OKAY with 0",
+                     ahb_started[id] + 1 - hclk_release, ahb_error[id] ? "ERROR" : "OKAY", ahb_data[id]));
+    reg_write(REG_TIMEOUT, TIMEOUT_RESET);
+
+    $display("resets: a SCRATCH write offered at edge k + 1 after hresetn is not taken");
+    reg_write(REG_SCRATCH, 32'h0000_0C0C);
+    wait_cycles(rand_range(1, 8));
+    #(real'(rand_range(0, 1249)) / 1000.0);
+    hresetn = 1'b0;
+    #(RESET_MIN_NS / 2.0);
+    offer_from = 1;
+    id = ahb_issue(1, CHECK_NONE, REG_SCRATCH, 32'h0000_5A5A, 0);
+    #(RESET_MIN_NS / 2.0);
+    hresetn = 1'b1;
+    ahb_wait(id);
+    offer_from = 3;
+    if (ahb_started[id] + 1 - hclk_release != 1)
+      fail($sformatf("early SCRATCH write offered at edge k + %0d, expected k + 1", ahb_started[id] + 1 - hclk_release));
+    reg_expect(REG_SCRATCH, 0, 32'hFFFF_FFFF);
+    $display("  ahb_hreadyout checked in %0d hresetn pulses", hresets_checked);
+    if (hresets_checked != hreset_falls + 1)
+      fail($sformatf("ahb_hreadyout checked in %0d of %0d hresetn pulses", hresets_checked, hreset_falls + 1));
+
     $display("resets: traffic after the sweeps");
     traffic_on = 1;
     wait_cycles(1500);
@@ -2998,6 +3145,12 @@ module tcr_top_tb;
     data_phase_cycles = 0;
     next_frame = 0;
     hclk_since_release = 0;
+    offer_from = 3;
+    hclk_release = 0;
+    hclk_in_reset = 0;
+    hresets_checked = 0;
+    hreset_falls = 0;
+    hreadyout_low_seen = 0;
     hresp_previous = 0;
     hreadyout_previous = 1;
     ahb_core_longest = 0;
