@@ -345,7 +345,9 @@ keep them:
        and ``hresetn``
      - each pin is asserted at any time and enters a two-flop synchroniser
        of its own clock, and the bound keeps the path inside the window that
-       the synchroniser resolves
+       the synchroniser resolves. ``hresetn`` also resets the AHB-Lite
+       slave's registers from the next ``hclk`` edge, and a register that
+       samples the pin within its window enters reset one edge later.
    * - ``set_max_delay 1250 -ignore_clock_latency`` between ``hclk`` and
        ``core_clk``, both directions, and no hold check between them
      - only the request and acknowledge levels cross into synchronisers,
@@ -382,12 +384,15 @@ after either reset ends.
        to core registers answer ERROR until ``CORE_STATE`` reads 0, up to
        about 16 ns after the pin rises.
    * - ``hresetn``
-     - the ``hclk`` logic 2 to 3 cycles after the pin
+     - the AHB-Lite slave enters reset at the first ``hclk`` edge that
+       samples the pin low and leaves it 2 to 3 cycles after the pin rises
      - The AHB-Lite slave and its side of the handshake return to idle, and
        ``SCRATCH`` to 0. The ``core_clk`` domain keeps its settings and its
        traffic. A handshake in flight is abandoned cleanly, and a write in
-       flight is made whole or not at all. ``ahb_hreadyout`` is low while
-       the slave is in reset, so a transfer offered then waits.
+       flight is made whole or not at all. ``ahb_hreadyout`` is high while
+       the slave is in reset. The slave takes a transfer from the fourth
+       ``hclk`` edge that samples the pin high, and a master must offer
+       none earlier.
 
 In ``test_mode`` each reset pin bypasses its synchroniser and acts
 directly, so the tester controls the resets in scan.

@@ -591,9 +591,10 @@ write that the ``core_clk`` side finished before the reset may answer OKAY,
 and the setting then reads its reset value. The
 ``hclk`` side sees the end of a core reset through a synchroniser, so core
 accesses answer ERROR until CORE_STATE reads 0, up to about 16 ns after
-``core_rst_n`` rises. While the ``hclk`` side itself is in reset,
-``ahb_hreadyout`` is low, so a transfer offered then waits instead of being
-lost. Writes to read-only core registers are ignored and answer OKAY.
+``core_rst_n`` rises. The slave holds ``ahb_hreadyout`` high while it is
+in reset. It takes a transfer from the fourth ``hclk`` edge that samples
+``hresetn`` high, which allows for a late synchroniser, and a master must
+offer none earlier. Writes to read-only core registers are ignored and answer OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -720,8 +721,10 @@ Resets
 ------
 
 ``core_rst_n`` and ``hresetn`` are asserted asynchronously and released at
-any time. Each passes a two-flop synchroniser in its own domain, so the ``hclk``
-logic enters and leaves reset two to three cycles after ``hresetn``. The
+any time. Each passes a two-flop synchroniser in its own domain. The
+AHB-Lite slave also takes ``hresetn`` directly, so it enters reset at the
+first ``hclk`` edge that samples the pin low and leaves it two to three
+cycles after the pin rises. The
 ``core_clk`` reset then passes registered copies, so the top's own
 ``core_clk`` logic enters and leaves reset three to four cycles after
 ``core_rst_n``, and the partitions four to five cycles after it. In

@@ -75,7 +75,14 @@ cell whose test enable is ``scan_en``.
 Every register resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Each reset pin is asserted asynchronously and passes a
 two-flop synchroniser in its own domain. In ``test_mode`` the synchroniser
-is bypassed, so scan controls the reset. The synchronised ``core_clk`` reset drives the time base and three
+is bypassed, so scan controls the reset. The AHB-Lite slave also takes
+``hresetn`` directly into its reset, so it enters reset at the first
+``hclk`` edge that samples the pin low and takes nothing more from a master
+that is already in reset. Its request fields have no reset, so a reset
+edge that some of them see late cannot change a field while the request
+is still seen high, and the request level to ``core_clk`` is cut by the
+pin itself, so a request register that sees the reset an edge late cannot
+pass a write whose data the master no longer drives. The synchronised ``core_clk`` reset drives the time base and three
 registered copies, one each for the west block, the north band and the
 south strip, because one net cannot cross the die in a cycle. Each
 partition takes a second copy, made in its strip stage, as its ``rst_n``,
@@ -92,7 +99,9 @@ synchroniser into ``core_clk``, where the register is written or read, and
 an acknowledge level returns through a two-flop synchroniser. The read
 data is held stable while the acknowledge is up. The ``hclk`` side sees the
 ``core_clk`` reset through its own synchroniser and ends an access with an
-ERROR response when that domain is in reset.
+ERROR response when that domain is in reset. The ``hclk`` reset clears
+neither this synchroniser nor the acknowledge's, so after ``hresetn`` alone
+they show the ``core_clk`` domain as it is.
 
 Data flow
 ---------

@@ -51,17 +51,19 @@ module ahb_regs (
   logic [31:0] scratch_now;
   logic [31:0] local_data;
 
-  // Synchronise the core side
+  // Synchronise the core side. The hclk reset does not clear these, so after
+  // hresetn alone they show the core domain as it is; after power-up they
+  // follow ack and core_up, which the core reset holds at 0.
   sync_2ff u_ack_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (ack),
     .sync_out (ack_sync)
   );
 
   sync_2ff u_core_up_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (core_up),
     .sync_out (core_up_sync)
   );
@@ -102,18 +104,28 @@ module ahb_regs (
     end
   end
 
-  // Transfer control. ahb_hreadyout stays low in reset, so that a transfer
-  // offered while the synchroniser still holds the slave in reset waits.
+  // Request fields. They have no reset and are loaded whatever rst_n is, so
+  // that a reset that falls close to a clock edge cannot leave a field half
+  // cleared while req is still seen high; they are only read while req is
+  // high, and req rises only in START out of reset.
+  always_ff @(posedge hclk) begin
+    if (state_q == IDLE && accept) begin
+      req_addr <= ahb_haddr;
+      req_write <= ahb_hwrite;
+    end
+    if (state_q == START && core_up_sync && !ack_sync) begin
+      req_wdata <= ahb_hwdata;
+    end
+  end
+
+  // Transfer control. ahb_hreadyout is high in reset, as AHB-Lite asks.
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      ahb_hreadyout <= 1'b0;
+      ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
       req <= 1'b0;
-      req_addr <= '0;
-      req_write <= 1'b0;
-      req_wdata <= '0;
       confirm_q <= '0;
     end else begin
       case (state_q)
@@ -121,8 +133,6 @@ module ahb_regs (
           ahb_hreadyout <= 1'b1;
           ahb_hresp <= 1'b0;
           if (accept) begin
-            req_addr <= ahb_haddr;
-            req_write <= ahb_hwrite;
             if (!core_access) begin
               ahb_hrdata <= ahb_hwrite ? 32'd0 : local_data;
             end else if (core_up_sync) begin
@@ -145,7 +155,6 @@ module ahb_regs (
             state_q <= ERROR;
           end else if (!ack_sync) begin
             req <= 1'b1;
-            req_wdata <= ahb_hwdata;
             state_q <= WAIT;
           end
         end

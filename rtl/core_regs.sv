@@ -119,8 +119,8 @@ module core_regs (
   end
 
   // The request fields are sampled in two cycles and the access is made
-  // only when both samples agree, because hresetn clears the fields while
-  // req may still look high here
+  // only when both samples agree, so that fields that change while req
+  // still looks high here are never used
   assign match = (check_addr_q == addr_q) && (check_wdata_q == wdata_q) && (check_write_q == write_q);
 
   // Access sequence

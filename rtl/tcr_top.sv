@@ -53,6 +53,7 @@ module tcr_top (
   logic              band_rst_n;
   logic              strip_rst_n;
   logic              h_rst_n;
+  logic              ahb_rst_n;
   logic [47:0]       count;
 
   logic              cfg_enable;
@@ -111,6 +112,7 @@ module tcr_top (
   logic              collected_ready;
   logic [31:0]       lat_count;
 
+  logic              ahb_req;
   logic              req;
   logic [11:0]       req_addr;
   logic [31:0]       req_wdata;
@@ -133,6 +135,16 @@ module tcr_top (
     .reset_pin_n (hresetn),
     .rst_n       (h_rst_n)
   );
+
+  // Reset the AHB-Lite slave from the first hclk edge that samples hresetn
+  // low, so that it takes nothing from a master already in reset. It leaves
+  // reset with the synchroniser.
+  assign ahb_rst_n = h_rst_n && hresetn;
+
+  // Drop the request with the pin as well. A request register that samples
+  // hresetn in its window can still rise at that edge, and must not reach
+  // core_clk with write data that the master no longer drives.
+  assign req = ahb_req && hresetn;
 
   // One reset copy for each region of the top. A single net from the
   // synchroniser cannot reach the whole band and strip in one cycle.
@@ -344,7 +356,7 @@ module tcr_top (
   // Registers
   ahb_regs u_ahb_regs (
     .hclk          (hclk),
-    .rst_n         (h_rst_n),
+    .rst_n         (ahb_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -354,7 +366,7 @@ module tcr_top (
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
-    .req           (req),
+    .req           (ahb_req),
     .req_addr      (req_addr),
     .req_wdata     (req_wdata),
     .req_write     (req_write),

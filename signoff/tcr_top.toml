@@ -45,6 +45,13 @@ sdc = ["flow/tcr_top/shift.sdc"]
 # Only functional mode is searched for crossings, since shift only moves
 # the scan chains.
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.*", "ahb_hrdata*", "ahb_hreadyout_reg", "ahb_hresp_reg", "ahb_req_reg"]
+modes = ["func"]
+reason = "hresetn also resets the AHB-Lite slave from the next hclk edge, so that it takes nothing from a master already in reset. A register that samples the pin in its window enters reset one edge later, so the request fields have no reset, the request level is cut by the pin itself, and the 40 ns minimum pulse holds the slave in reset for the edges after (bench run resets)."
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
@@ -53,7 +60,7 @@ reason = "each pin is asserted asynchronously and enters a two-flop synchroniser
 # Register handshake between hclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["req_reg", "ack_reg", "core_up_reg"]
+from = ["ahb_req_reg", "ack_reg", "core_up_reg"]
 reason = "request and acknowledge levels of the register handshake, and the core domain's out-of-reset flag, each into a two-flop synchroniser"
 
 [[crossing]]

@@ -147,7 +147,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[81]}]
 # Asynchronous resets
 # Each reset pin is asserted at any time and enters a two-flop synchroniser
 # of its own domain. The bound of one core_clk period keeps the pin to first
-# stage delay inside the window the synchroniser resolves.
+# stage delay inside the window the synchroniser resolves. hresetn also
+# resets the AHB-Lite slave's registers from the next hclk edge, and the
+# same bound keeps its spread over them short; a register that samples the
+# pin within its window enters reset one edge later.
 set reset_ports [get_ports {core_rst_n hresetn}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 
