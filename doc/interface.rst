@@ -259,7 +259,9 @@ The sweeper uses the slots that no lookup needs. It reads one set at a
 time in increasing order and retires ways whose age, measured against the
 merged time (below), exceeds ``cfg_timeout``, counting each as a timeout.
 Because the merged time never passes a lookup still to come, a sweep never
-retires a way that a later lookup would have found live.
+retires a way that a later lookup would have found live. Raising TIMEOUT
+does not restore a way that the sweeper has already retired, so whether a
+later lookup finds a way older than the old value is free.
 
 Latency record
 ~~~~~~~~~~~~~~
@@ -531,7 +533,8 @@ lane FIFO. ``ord_data`` is the descriptor with ``ord_data[47:0]`` replaced by
 when the SOF was stamped. Heartbeats never appear.
 
 With ``ord_ready`` high the stream carries one descriptor per cycle when
-descriptors are waiting. A descriptor released by the root in cycle ``c``
+descriptors are waiting and every lookup among them finds a credit for its
+bank. A descriptor released by the root in cycle ``c``
 shows ``ord_valid`` first in cycle ``c + 2`` when the output stage is empty
 (the ord_ depth, 2).
 
@@ -546,8 +549,8 @@ a record against its RESPONSE's descriptor on ``ord_``: while ``ord_ready``
 is low a record can leave first.
 
 The lookup latency is measured from the root's release (cycle 0) to the
-record leaving its partition. Without contention it is 6 cycles, and never
-more than 8. A testbench finds it as
+record leaving its partition. Without contention it is 6 cycles, or 7 when
+the lookup reaches its bank on the other slot parity, and never more than 8. A testbench finds it as
 ``(first lat_valid cycle - 3) - (first ord_valid cycle - 2)`` for a
 RESPONSE whose record is made.
 
@@ -555,10 +558,11 @@ Time-base load
 ~~~~~~~~~~~~~~
 
 The raw time counts ``core_clk`` cycles from reset. A SOF on the top's
-``lane_data`` in cycle ``p`` is stamped ``p - r - 1``, where ``r`` is the
+``lane_data`` in cycle ``p`` is stamped ``p - r - 2``, where ``r`` is the
 first cycle in which ``core_rst_n`` is sampled high, and the stamp is the
-same for every lane. A ``tbase_load`` sampled in cycle ``t`` applies to
-every SOF on the lane pins from cycle ``t - 2`` on. Here, as everywhere on
+same for every lane. A SOF on the lane pins in cycle ``r + 4`` or later is
+seen, and one in an earlier cycle is ignored. A ``tbase_load`` sampled in
+cycle ``t`` applies to every SOF on the lane pins from cycle ``t - 1`` on. Here, as everywhere on
 this page, a cycle is named by the rising edge of ``core_clk`` that samples
 the signal.
 
@@ -582,7 +586,8 @@ address, word aligned. Unmapped addresses read 0, ignore writes and answer
 OKAY. Registers marked *core* live in the ``core_clk`` domain. An access
 to one waits (``ahb_hreadyout`` low) while a request and acknowledge
 handshake crosses to ``core_clk`` and back. An isolated core read takes
-10 ``hclk`` cycles and a write about 7. An access to a core register
+10 ``hclk`` cycles and a write 7, from the address phase to the last cycle
+of the data phase. An access to a core register
 while the ``core_clk`` domain is in
 reset, or whose handshake is cut by that reset, ends with an ERROR
 response (two cycles, ``ahb_hresp`` high) and changes nothing. A read cut
@@ -672,6 +677,8 @@ offer none earlier. Writes to read-only core registers are ignored and answer OK
      - 0
      - histogram bin ``b`` of bank ``k``; bins at or above HIST_BINS
        read 0
+
+Bits that the table does not name read 0 and ignore writes.
 
 A write to a core register takes effect in the ``core_clk`` domain before
 the access completes. Settings are static between writes. A write in
