@@ -180,6 +180,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 # placement buffer ended at 0.384 ns of slew in run 052; 100 um keeps it
 # under 0.26 ns)
 export LONG_WIRE_LEG_UM = 100
+# A net whose loads stand within this span (half perimeter) is taken to
+# their middle the same way (GRT-0183 in global route's repair, run 060)
+export LONG_WIRE_CLUSTER_UM = 20
 
 # Estimate M4, M6 and M7 as extracted
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl

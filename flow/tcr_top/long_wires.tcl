@@ -1,4 +1,4 @@
-# Repeaters on long two-pin nets
+# Repeaters on long nets
 
 # Set the leg length and the repeater
 # Placement's repair buffers long nets into legs of up to about 140 um,
@@ -12,7 +12,15 @@
 # even with 0.12 ns of it from the driver alone. Every two-pin net longer
 # than LONG_WIRE_LEG_UM therefore gets evenly spaced repeaters, the raw-
 # trace slices' BUFx8, so that no leg is longer than that.
+#
+# A net whose loads stand together within LONG_WIRE_CLUSTER_UM (half
+# perimeter) is taken the same way, to the middle of its loads. Left to
+# global route's repair, such a net from the south strip to the north band
+# got a repeater at a partition's edge, and the incremental route of its
+# new net stopped the step (GRT-0183, heap underflow in 3D maze routing,
+# run 060).
 set leg_um $::env(LONG_WIRE_LEG_UM)
+set cluster_um $::env(LONG_WIRE_CLUSTER_UM)
 set repeater_cell BUFx8_ASAP7_75t_R
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -62,11 +70,11 @@ proc long_wires_centre {iterm dbu} {
     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
 }
 
-# Find the long two-pin nets
-# A net qualifies when one cell output drives one cell input, neither of
-# them a clock pin, and the two pins stand further apart (x plus y) than
-# a leg. The clock tree, the supplies and the port nets keep their own
-# steps.
+# Find the long nets
+# A net qualifies when one cell output drives cell inputs, none of them a
+# clock pin, that stand together, and the driver stands further (x plus y)
+# than a leg from their middle. The clock tree, the supplies and the port
+# nets keep their own steps.
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -80,32 +88,52 @@ foreach net [$block getNets] {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] != 2} {
+  if {[llength $iterms] < 2} {
     continue
   }
   set driver ""
-  set load ""
+  set loads {}
+  set skip 0
   foreach iterm $iterms {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && $driver eq ""} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      set load $iterm
+      continue
     }
+    set load_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![$iterm isInputSignal] || [dict exists $clock_pins $load_name] ||
+        [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set skip 1
+    }
+    lappend loads $iterm
   }
-  if {$driver eq "" || $load eq ""} {
+  if {$driver eq "" || ![llength $loads] || $skip} {
     continue
   }
-  set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-  if {[dict exists $clock_pins $load_name] || [[$load getMTerm] getSigType] eq "CLOCK"} {
+
+  # Take the middle of the loads, if they stand together
+  set load_names {}
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend load_names "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    lassign [long_wires_centre $load $dbu] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $cluster_um} {
     continue
   }
+  set x1 [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set y1 [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
   lassign [long_wires_centre $driver $dbu] x0 y0
-  lassign [long_wires_centre $load $dbu] x1 y1
   set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   if {$span > $leg_um} {
-    lappend found [list $net $load_name $x0 $y0 $x1 $y1 $span]
+    lappend found [list $net $load_names $x0 $y0 $x1 $y1 $span]
     puts [format "long_wires: %s, %.1f um from %s to %s" [$net getName] $span \
-      "[[$driver getInst] getName]([[[$driver getInst] getMaster] getName])" $load_name]
+      "[[$driver getInst] getName]([[[$driver getInst] getMaster] getName])" \
+      [expr {[llength $load_names] == 1 ? [lindex $load_names 0] : "[llength $load_names] loads"}]]
   }
 }
 
@@ -159,7 +187,7 @@ set count 0
 set longest 0
 set detoured 0
 foreach item $found {
-  lassign $item net load_name x0 y0 x1 y1 span
+  lassign $item net load_names x0 y0 x1 y1 span
   set points [long_wires_path $x0 $y0 $x1 $y1 $lanes $gaps $dbu]
   set length 0
   for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
@@ -175,7 +203,7 @@ foreach item $found {
     lassign [long_wires_along $points [expr {$length * $k / $steps}]] x y
     lassign [long_wires_legal $x $y $lanes $gaps $dbu] x y
     set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell \
-      -load_pins [get_pins $load_name] -location [list $x $y] \
+      -load_pins [get_pins $load_names] -location [list $x $y] \
       -buffer_name long_wire -net_name long_wire_net]]
     incr count
     set source [[$repeater findITerm Y] getNet]
@@ -185,7 +213,7 @@ foreach item $found {
   }
 }
 puts "long_wires: $detoured paths go round a partition through a channel"
-puts [format "long_wires: %d two-pin nets over %.0f um, longest path %.1f um, %d repeaters" \
+puts [format "long_wires: %d nets over %.0f um, longest path %.1f um, %d repeaters" \
   [llength $found] $leg_um $longest $count]
 
 # Legalize
@@ -204,13 +232,16 @@ for {set k 1} {$k <= $count} {incr k} {
   set repeater [$block findInst long_wire_$k]
   foreach pin {A Y} {
     set net [[$repeater findITerm $pin] getNet]
-    set ends {}
+    set span 0
     foreach iterm [$net getITerms] {
-      lappend ends [long_wires_centre $iterm $dbu]
+      if {[$iterm isOutputSignal]} {
+        lassign [long_wires_centre $iterm $dbu] x0 y0
+      }
     }
-    lassign [lindex $ends 0] x0 y0
-    lassign [lindex $ends 1] x1 y1
-    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    foreach iterm [$net getITerms] {
+      lassign [long_wires_centre $iterm $dbu] x1 y1
+      set span [expr {max($span, abs($x1 - $x0) + abs($y1 - $y0))}]
+    }
     if {$span > $leg_um * 1.25} {
       incr over
       puts [format "long_wires: leg %s of %.1f um" [$net getName] $span]
