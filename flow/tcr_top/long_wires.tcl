@@ -188,6 +188,14 @@ set longest 0
 set detoured 0
 foreach item $found {
   lassign $item net load_names x0 y0 x1 y1 span
+  # One name at a time: get_pins misreads a list of escaped names
+  set load_pins {}
+  foreach load_name $load_names {
+    lappend load_pins {*}[get_pins $load_name]
+  }
+  if {[llength $load_pins] != [llength $load_names]} {
+    error "long_wires: [$net getName]: found [llength $load_pins] of [llength $load_names] load pins"
+  }
   set points [long_wires_path $x0 $y0 $x1 $y1 $lanes $gaps $dbu]
   set length 0
   for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
@@ -203,7 +211,7 @@ foreach item $found {
     lassign [long_wires_along $points [expr {$length * $k / $steps}]] x y
     lassign [long_wires_legal $x $y $lanes $gaps $dbu] x y
     set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell \
-      -load_pins [get_pins $load_names] -location [list $x $y] \
+      -load_pins $load_pins -location [list $x $y] \
       -buffer_name long_wire -net_name long_wire_net]]
     incr count
     set source [[$repeater findITerm Y] getNet]
