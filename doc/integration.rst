@@ -63,7 +63,11 @@ are not counted twice.
 The views come from release 1.1 (commit 0e0e4cb, run 055): ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean clone of commit 59d5382, whose layout
 inputs are the same, then ``signoff`` on that build. Both levels give
-SIGNOFF PASS with ``--record`` and at the release bars.
+SIGNOFF PASS with ``--record`` and at the release bars. Release 1.1's top
+holds the AHB-Lite slave from before the reset behaviour that the Resets
+section gives: its slave enters reset only through the synchroniser and
+holds ``ahb_hreadyout`` low in reset. No top of the present RTL has passed
+sign-off yet.
 
 Outline and pins
 ----------------

@@ -60,3 +60,4 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 058,2026-12-27,both,signoff,0.0393,0.000,0.0028,0,0,56493,8779,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 1bfc431 in one piece: 14 steps passed in 4 h 33 min, the first with the held-route ECO stage; partition equal to run 029 (SIGNOFF PASS --record 28, --release by hand 29); top routed database bit for bit run 055's; ECO check: hold -2.7 ps and 79 slew pins; one round (12 repeaters for groups of three high-fanout nets, 2 slew and 10 hold buffers; 254 nets touched; held route clean in 739 s) in 1,523 s, then nothing to repair (stage 27 min 47 s); top SIGNOFF PASS --record 29 (setup +0.0393; hold +0.0028 at FF; worst slew 0.279; ir 0.50%/0.47%; 363.9 mW); --release by hand 30 passed; flat timing, scan shift of both levels, measures (56493 top; 245669 all), hand-off views and mutant proofs pass"
 059,2026-12-27,both,detailed route (partial),,,,,,,,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 36759d3 (ECO round report without the flow's drop and metrics) on a replacement machine (Intel Xeon at 2.0 GHz), not seen to its end: every step of over a minute 1.7 to 1.9 times run 058's (partition layout 1 h 54 min; top placement, clock tree and global route 1.9 to 2.6 times), about 8 h 30 min projected; partition equal to the record, SIGNOFF PASS --record 27 passed (lock not applicable, then passed alone by hand); top detailed route pass 0 26,346 violations as in runs 055 and 058; scratch: final report without drop and metrics 80 s against 201 s on the routed partition with the same database; partition rebuilt at 3 threads equal to its 4-thread build stage by stage"
 060,2026-12-28,both,global route (partial),,,,,,,,"make signoff SIGNOFF_FLAGS=--record from a clean clone of ff51009 (repaired AHB-Lite slave): xcheck, mutant proofs, partition layout (31 min 41 s at 11 threads; equal to the record), ECO, views and scan shift pass; top layout stopped in global route's repair_design with GRT-0183 (heap underflow in 3D maze routing) on net13791, a south-strip placement buffer driving two cells in the north band over about 152 um, after a wire repeater was put at partition 1's east edge; the stop repeats on a scratch copy; partition sign-off result not read before the machine was restarted; fix in 4522ecb (long-wire repeaters also for nets whose loads stand within 20 um)"
+061,2026-12-28,both,signoff,-1.1482,-1.148,0.0051,0,0,56766,8776,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 4522ecb (repaired AHB-Lite slave), resumed at the top's global route at 87c40e6 after the long-wire step found no load pins in a list of escaped names: partition equal to the record (SIGNOFF PASS --record 28, --release by hand 29); top global route without GRT-0183 (1,231 long nets, 1,241 repeaters), detailed route clean; ECO check setup -10.0 ps and hold -6.3 ps with no slew pin, one round (7 cells, 50 nets) then nothing to repair; top SIGNOFF FAIL on slack only: shift-mode setup -1.1482 ns at SS on hresetn to u_core_regs.u_req_sync.meta_reg/D through the new request cut (2.0 ns shift input delay against the 1.25 ns hclk-to-core_clk bound); func setup +0.0201 ns at SS, hold +0.0051 ns at FF; flat timing fails the same endpoint in shift; scan shift, measures (56766 top, 245942 all), hand-off views and mutant proofs pass"

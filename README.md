@@ -41,6 +41,17 @@ reports write and the thread counts of `make signoff`; on the partition
 neither changed a database (run 059), and the top has not been rebuilt
 with them.
 
+**The RTL of the top changed after run 058** (commit 77f5aa2, the AHB-Lite
+slave's reset; the partition's RTL did not change), so release 1.1 and
+run 058 hold the slave before that repair. The top of the present RTL was
+laid out in run 061: `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit 4522ecb, resumed at the top's global route at commit
+87c40e6 (a fault of the long-wire step), so not in one piece. Its
+partition equals the partition of record and passes sign-off, but the top
+gives **SIGNOFF FAIL** on one shift-mode setup path (see Open); every
+other check passes. Until a top of the present RTL passes, the figures
+below stay run 058's.
+
 ## Targets and results
 
 The figures come from run 058 (commit 1bfc431): `make signoff
@@ -86,7 +97,12 @@ Closed:
   Murphi models of the context table and its pipeline, passing, with
   their counterexamples turned into testbench cases.
 - Full RTL of both levels at full size (eight partitions, 48 macros),
-  frozen at commit a122920. The self-checking testbenches of both levels
+  frozen at commit a122920 and changed once since, at commit 77f5aa2, for
+  the AHB-Lite slave's reset: the tests of a reset run that commit 1155ff2
+  added failed on the frozen RTL (a write cut by `hresetn` landed data the
+  master no longer drove, `ahb_hreadyout` was low in reset, and core
+  registers answered ERROR after `hresetn` alone) and pass on the repair.
+  The partition's RTL did not change. The self-checking testbenches of both levels
   pass every run; coverage and mutants pass at both levels and run in CI.
   The two top mutants that survive are proved equivalent at the ports in
   function mode (`make formal`, passing again in run 058). Freeze outline:
@@ -130,6 +146,26 @@ Closed:
 
 Open:
 
+- The top of the present RTL is not signed off. In run 061 (commit
+  4522ecb, resumed at 87c40e6) `signoff` fails `slack` in shift mode at
+  every corner on one endpoint, `hresetn` to
+  `u_core_regs.u_req_sync.meta_reg/D`, by 1.148 ns at SS; flat timing
+  fails the same endpoint. The path comes with the slave's repair: the
+  request to the `core_clk` synchroniser is cut by the pin itself
+  (`req = ahb_req && hresetn`), and in shift mode every port carries the
+  limits' 2.0 ns input delay while every path from `hclk` to `core_clk`
+  is bounded at 1.25 ns, so no layout meets it. A candidate repair is to
+  cut the request by the pin only outside test mode; it needs an RTL
+  change, a new top layout and sign-off, none of which has been done. The
+  rest of run 061's top passes: func setup +0.0201 ns at SS, hold
+  +0.0051 ns at FF, DRC, LVS, electrical, clocks, ir (0.47%), 363.8 mW,
+  scan shift, measurements (56,766 in the top, 245,942 in all) and the
+  hand-off views.
+- Run 061's top needed an ECO round (7 cells, 50 nets, for setup -10.0 ps
+  and hold -6.3 ps at FF); the high-fanout slew class of runs 055 to 058
+  did not arise in it. The round and its check took 17 min 23 s at 12
+  threads, with the final reports that leave out the flow's drop analysis
+  and metrics.
 - The top still needs an ECO round after its layout. Before the round,
   run 058's top (the same routed database as runs 055 and 056) had hold
   at -2.7 ps at FF (worst at `g_strip[0].u_strip.rst_n_reg/SI`) and 79
@@ -144,27 +180,36 @@ Open:
   round repaired to its 5 ps margin on its own reading (+4.7 ps after
   it). Release 1.1's round of every net, with a 15 ps margin, left
   +0.0088 ns.
-- The top's ECO round took 25 min 23 s at 12 threads in run 058: under
-  half an hour, not well under it. Most of its final report was the
-  flow's own static drop analysis (323 s) and metrics report (124 s),
-  which `signoff` repeats. Commits 36759d3 and db04f2b leave both out of
-  every final report, the layouts' and the ECO rounds': on run 059's
-  partition at one thread the report took 80 s against 201 s and wrote
-  the same database, DEF and netlist, and the same SPEF but its date. No
-  top has been built or given a round with them yet, so the round's new
-  time is not measured.
-- `make signoff` has not yet run within six hours on the machine it runs
-  on now. Run 058 took 4 h 33 min. Run 059 (commit 36759d3) ran on a
-  replacement machine of the same kind, an Intel Xeon at 2.0 GHz, where
-  the partition's steps took 1.7 to 1.9 times as long as in run 058 and
-  the top's placement, clock tree and global route 1.9 to 2.6 times; at
-  that pace the run takes about 8 h 30 min, and it was not seen to its
-  end. Commit cfa1361 gives the layouts the cores that stood idle beside
-  them (the partition 11 threads in place of 4, the top 15 in place of
-  12): the partition built at 3 threads equals its 4-thread build stage
-  by stage (run 059), so only the time changes. No run has measured it,
-  and by run 059's partition (1 h 39 min of detailed route at 3 threads,
-  1 h 23 min at 4) it will not make up the difference alone.
+- The ECO round without the flow's drop analysis and metrics report
+  (commits 36759d3 and db04f2b) was first timed on a top in run 061: 895
+  s for a round of 50 nets, against 25 min 23 s for run 058's round of 254
+  nets with them; the two rounds differ in size, so the saving alone is
+  not measured.
+- `make signoff` has not yet run in one piece within six hours on the
+  machine it runs on now (an AMD EPYC of the usual kind). In run 061 the
+  partition took 35 min 48 s at 11 threads, the top's layout from global
+  route 1 h 48 min at 15 threads, its ECO stage 17 min 23 s and its
+  sign-off 53 min 18 s; its first 40 min of top layout (synthesis to clock
+  tree, and the stop) and the resume stand between them, so the run's
+  whole time is not measured. Run 058 took 4 h 33 min on an earlier
+  machine; run 059 on an Intel Xeon at 2.0 GHz ran every step 1.7 to 2.6
+  times as long and was not seen to its end.
+- The unit testbench of the AHB-Lite slave, `tb/unit/ahb_regs_unit_tb.sv`,
+  which no target runs, fails one of its 2,747 checks on the repaired RTL
+  at every seed tried (1 to 8), and passed on the RTL before it: its first
+  access, a read of ID, is offered in the first `hclk` cycle after
+  `hresetn` rises, earlier than the interface page allows (the fourth
+  edge that samples the pin high), and reads 0. It also resets the slave
+  from the synchroniser alone, not from the pin as the top does.
+- In the top testbench's test of a write cut by `hresetn`, the CTRL phase
+  cannot fail: CTRL has one bit, so whatever the slave took reads as the
+  old or the written value. Only its TIMEOUT phase can catch the fault.
+- The testbenches run without delays, so none shows a slave register that
+  samples `hresetn` falling inside its setup window and enters reset one
+  `hclk` edge later. Against that case the request level to `core_clk` is
+  cut by the pin itself, the request fields are read only while it is
+  high, and the pin's paths are bounded at 1,250 ps. This rests on
+  reasoning, not on a simulation.
 - DRC's unjudged markers fall in 18 stock-block rules. The eighteenth,
   M1.S.4-5, is one marker where the router's via lands on pin A2 of a
   stock `AO31x2` cell (run 035); it was not fixed.
