@@ -143,8 +143,10 @@ module tcr_top (
 
   // Drop the request with the pin as well. A request register that samples
   // hresetn in its window can still rise at that edge, and must not reach
-  // core_clk with write data that the master no longer drives.
-  assign req = ahb_req && hresetn;
+  // core_clk with write data that the master no longer drives. In scan mode
+  // hresetn is a shift input of hclk and the request is the register alone,
+  // so no path runs from the pin into the core_clk synchroniser.
+  assign req = ahb_req && (hresetn || test_mode);
 
   // One reset copy for each region of the top. A single net from the
   // synchroniser cannot reach the whole band and strip in one cycle.
