@@ -80,9 +80,12 @@ is bypassed, so scan controls the reset. The AHB-Lite slave also takes
 ``hclk`` edge that samples the pin low and takes nothing more from a master
 that is already in reset. Its request fields have no reset, so a reset
 edge that some of them see late cannot change a field while the request
-is still seen high, and the request level to ``core_clk`` is cut by the
-pin itself, so a request register that sees the reset an edge late cannot
-pass a write whose data the master no longer drives. The synchronised ``core_clk`` reset drives the time base and three
+is still seen high, and outside ``test_mode`` the request level to
+``core_clk`` is cut by the pin itself, so a request register that sees the
+reset an edge late cannot pass a write whose data the master no longer
+drives. In ``test_mode`` the pin is a shift input of ``hclk`` and does not
+cut the request, so it has no path into ``core_clk``. The synchronised
+``core_clk`` reset drives the time base and three
 registered copies, one each for the west block, the north band and the
 south strip, because one net cannot cross the die in a cycle. Each
 partition takes a second copy, made in its strip stage, as its ``rst_n``,

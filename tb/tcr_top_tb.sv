@@ -2809,6 +2809,7 @@ module tcr_top_tb;
     int id;
     int answered_error;
     int answered_okay;
+    longint request_cycle;
     string access_names[4] = '{"TIMEOUT read", "TIMEOUT write", "CORE_STATE read", "TIMEOUT read"};
 
     $display("resets: both at 40 ns together from power-up");
@@ -3018,6 +3019,33 @@ module tcr_top_tb;
     if (ahb_started[id] + 1 - hclk_release != 1)
       fail($sformatf("early SCRATCH write offered at edge k + %0d, expected k + 1", ahb_started[id] + 1 - hclk_release));
     reg_expect(REG_SCRATCH, 0, 32'hFFFF_FFFF);
+
+    $display("resets: hresetn in test_mode capture after a core write has raised its request");
+    wait_hclk(8);
+    test_mode = 1'b1;
+    id = ahb_issue(1, CHECK_NONE, REG_TIMEOUT, 32'h0061_6161, 0);
+    wait (address_active && address_phase.id == id);
+
+    // Drop hresetn just after the request edge, the second after the
+    // address phase. The core_clk edges before the slave's reset edge must
+    // still see the request, because hresetn cuts it only in function mode.
+    wait_hclk(2);
+    request_cycle = cycle;
+    #(0.1);
+    if (ahb_hreadyout) fail("write to TIMEOUT not taken before hresetn fell in test_mode");
+    if (cycle != request_cycle) fail("test setup: core_clk edge between the request edge and hresetn");
+    hresetn = 1'b0;
+
+    // Leave test_mode with hresetn still low, so the release is the function-mode one
+    #(RESET_MIN_NS / 2.0);
+    test_mode = 1'b0;
+    #(RESET_MIN_NS / 2.0);
+    hresetn = 1'b1;
+    reg_read(REG_TIMEOUT, value);
+    if (value != 32'h0061_6161)
+      fail($sformatf("TIMEOUT %h after hresetn fell in test_mode with the write request up, expected %h", value,
+                     32'h0061_6161));
+    reg_write(REG_TIMEOUT, TIMEOUT_RESET);
     $display("  ahb_hreadyout checked in %0d hresetn pulses", hresets_checked);
     if (hresets_checked != hreset_falls + 1)
       fail($sformatf("ahb_hreadyout checked in %0d of %0d hresetn pulses", hresets_checked, hreset_falls + 1));
