@@ -42,15 +42,15 @@ neither changed a database (run 059), and the top has not been rebuilt
 with them.
 
 **The RTL of the top changed after run 058** (commit 77f5aa2, the AHB-Lite
-slave's reset; the partition's RTL did not change), so release 1.1 and
-run 058 hold the slave before that repair. The top of the present RTL was
-laid out in run 061: `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of commit 4522ecb, resumed at the top's global route at commit
-87c40e6 (a fault of the long-wire step), so not in one piece. Its
-partition equals the partition of record and passes sign-off, but the top
-gives **SIGNOFF FAIL** on one shift-mode setup path (see Open); every
-other check passes. Until a top of the present RTL passes, the figures
-below stay run 058's.
+slave's reset, and commit e7ccb31, which cuts the request to `core_clk` by
+`hresetn` only outside `test_mode`; the partition's RTL did not change),
+so release 1.1 and run 058 hold the slave before that repair. The top of
+commit 4522ecb was laid out in run 061 (resumed at commit 87c40e6, so not
+in one piece). Its partition equals the partition of record and passes
+sign-off, but the top gives **SIGNOFF FAIL** on one shift-mode setup path
+from `hresetn`, which commit e7ccb31 removes from the RTL (see Open);
+every other check passes. Until a top of the present RTL passes, the
+figures below stay run 058's.
 
 ## Targets and results
 
@@ -97,11 +97,16 @@ Closed:
   Murphi models of the context table and its pipeline, passing, with
   their counterexamples turned into testbench cases.
 - Full RTL of both levels at full size (eight partitions, 48 macros),
-  frozen at commit a122920 and changed once since, at commit 77f5aa2, for
-  the AHB-Lite slave's reset: the tests of a reset run that commit 1155ff2
-  added failed on the frozen RTL (a write cut by `hresetn` landed data the
-  master no longer drove, `ahb_hreadyout` was low in reset, and core
-  registers answered ERROR after `hresetn` alone) and pass on the repair.
+  frozen at commit a122920 and changed twice since, for the AHB-Lite
+  slave's reset. At commit 77f5aa2: the tests of a reset run that commit
+  1155ff2 added failed on the frozen RTL (a write cut by `hresetn` landed
+  data the master no longer drove, `ahb_hreadyout` was low in reset, and
+  core registers answered ERROR after `hresetn` alone) and pass on the
+  repair. At commit e7ccb31: the request cut by `hresetn` acts only
+  outside `test_mode`, because in shift mode the pin's path into the
+  `core_clk` synchroniser cannot meet the limits (run 061's sign-off).
+  The top testbench's test of `hresetn` in `test_mode` capture (commit
+  35e2e21) kills the mutant that removes `test_mode` from that cut.
   The partition's RTL did not change. The self-checking testbenches of both levels
   pass every run; coverage and mutants pass at both levels and run in CI.
   The two top mutants that survive are proved equivalent at the ports in
@@ -154,10 +159,10 @@ Open:
   request to the `core_clk` synchroniser is cut by the pin itself
   (`req = ahb_req && hresetn`), and in shift mode every port carries the
   limits' 2.0 ns input delay while every path from `hclk` to `core_clk`
-  is bounded at 1.25 ns, so no layout meets it. A candidate repair is to
-  cut the request by the pin only outside test mode; it needs an RTL
-  change, a new top layout and sign-off, none of which has been done. The
-  rest of run 061's top passes: func setup +0.0201 ns at SS, hold
+  is bounded at 1.25 ns, so no layout meets it. Commit e7ccb31 cuts the
+  request by the pin only outside `test_mode`, so shift mode's case
+  analysis removes the path; no layout of the top at that commit or later
+  has ended its sign-off yet. The rest of run 061's top passes: func setup +0.0201 ns at SS, hold
   +0.0051 ns at FF, DRC, LVS, electrical, clocks, ir (0.47%), 363.8 mW,
   scan shift, measurements (56,766 in the top, 245,942 in all) and the
   hand-off views.
@@ -207,7 +212,7 @@ Open:
 - The testbenches run without delays, so none shows a slave register that
   samples `hresetn` falling inside its setup window and enters reset one
   `hclk` edge later. Against that case the request level to `core_clk` is
-  cut by the pin itself, the request fields are read only while it is
+  cut by the pin itself outside `test_mode`, the request fields are read only while it is
   high, and the pin's paths are bounded at 1,250 ps. This rests on
   reasoning, not on a simulation.
 - DRC's unjudged markers fall in 18 stock-block rules. The eighteenth,
