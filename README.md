@@ -9,13 +9,13 @@ and a latency histogram. The block is built in ASAP7 at 800 MHz as one top
 level, `tcr_top`, around eight copies of the partition `tcr_lane`, each with
 six `fakeram_256x64` macros (48 in all).
 
-![tcr_top routed, run 058](runs/058-top-routed.png)
+![tcr_top routed, run 062](runs/062-top-routed.png)
 
-The routed top level of run 058, after its ECO round: the
+The routed top level of run 062, after its ECO round: the
 eight partitions in one row, the north band with the merge tree above
 them, the south strip below, the AHB-Lite block at the west end, and the
 raw-trace slices climbing the channel east of each partition. The routed
-partition (run 029, rebuilt unchanged in run 058) is in
+partition (run 029, rebuilt unchanged in run 062) is in
 `runs/029-lane-routed.png`: the six SRAMs stand at the west and east
 edges with their pin edges facing the logic between them.
 
@@ -28,7 +28,8 @@ the same top database bit for bit and ended in SIGNOFF PASS at both levels
 by itself, in one piece. Release 1.0 (commit 4fefcf5, run 046) failed
 sign-off at the top on one hold endpoint and is superseded.
 
-**The chain of record is run 058 at commit 1bfc431**: `make signoff
+**Run 058 at commit 1bfc431 was the chain of record for the slave before
+its repair**: `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of that commit, the first with
 the ECO stage that routes only a round's touched nets (commit b5816a5). It
 ran in one piece in 4 h 33 min and ended in SIGNOFF PASS at both levels
@@ -44,21 +45,26 @@ with them.
 **The RTL of the top changed after run 058** (commit 77f5aa2, the AHB-Lite
 slave's reset, and commit e7ccb31, which cuts the request to `core_clk` by
 `hresetn` only outside `test_mode`; the partition's RTL did not change),
-so release 1.1 and run 058 hold the slave before that repair. The top of
-commit 4522ecb was laid out in run 061 (resumed at commit 87c40e6, so not
-in one piece). Its partition equals the partition of record and passes
-sign-off, but the top gives **SIGNOFF FAIL** on one shift-mode setup path
-from `hresetn`, which commit e7ccb31 removes from the RTL (see Open);
-every other check passes. Until a top of the present RTL passes, the
-figures below stay run 058's.
+so release 1.1 and run 058 hold the slave before that repair. **The chain
+of record is now run 062 at commit e7ccb31**: `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of that commit ran in one
+piece in 5 h 53 min and ended in **SIGNOFF PASS at both levels** with
+`--record` (28 passed at the partition, 29 at the top); the partition
+also passed `signoff --release` on that build (29 passed). One own step
+failed: flat timing misses hold at FF by 2.8 ps on nine crossing
+endpoints (see Open), so `make signoff` as a whole failed. The top's
+`signoff --release` on that build had not ended when this page was
+written. Later commits change only the testbench, documents and run
+records.
 
 ## Targets and results
 
-The figures come from run 058 (commit 1bfc431): `make signoff
+The figures come from run 062 (commit e7ccb31): `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone, which built both levels from
 RTL to GDS, gave the top one ECO round, ran `signoff` at both levels and
-the project's own checks, all in one piece, then `signoff --release` at
-both levels on the same build. The partition equals the partition of
+the project's own checks, all in one piece. A row that names another run
+gives that run's figure; run 058 (commit 1bfc431) holds the slave before
+its repair and was laid out the same way. The partition equals the partition of
 record (run 029): its figures are run 031's to the last digit.
 All timing is at the SS corner (0.63 V, 100 C) for setup
 and the FF corner for hold, with 5% OCV and the stated uncertainties. The
@@ -67,26 +73,26 @@ them is an estimate.
 
 | Target | Limit | tcr_lane | tcr_top | Run |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and at the release bars (29 passed) | SIGNOFF PASS with `--record` (29 passed) and at the release bars (30 passed, lock and record compared) | runs/058 |
-| core_clk setup at 1.25 ns, func | 0 ns | +0.189 ns | +0.0393 ns at SS | runs/058 |
-| hold, func and shift | 0 ns | +0.007 ns (FF) | +0.0028 ns at FF in func and shift (`scan_in[65]` to `g_strip[0].u_strip.rst_n_reg/SI`); +0.0119 ns at TT, +0.0214 ns at SS | runs/058 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and at the release bars (29 passed) | SIGNOFF PASS with `--record` (29 passed); the release bars not yet run on this build | runs/062 |
+| core_clk setup at 1.25 ns, func | 0 ns | +0.189 ns | +0.0254 ns at SS | runs/062 |
+| hold, func and shift | 0 ns | +0.007 ns (FF) | +0.0040 ns at FF; +0.0116 ns at TT, +0.0138 ns at SS | runs/062 |
 | clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | 24 ps at SS | clocks check passes: port registers within 28.5 ps of the mean at SS; top registers 599.2 to 660.7 ps at SS, 373.9 to 417.2 ps at FF | runs/031, runs/058 |
-| flat timing across the hierarchy | met | | met in func and shift at SS, TT and FF: setup +0.039 ns at SS, hold +0.005 ns at FF (inside the copies +0.007 ns, crossing +0.010 ns, top +0.005 ns) | runs/058 |
-| signal slew and capacitance | Liberty's and the SDC's limits | pass | pass: worst slew 0.279 ns at SS against 0.32 ns; none over capacitance | runs/058 |
-| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.38% VSS (estimate) | 0.50% VDD, 0.47% VSS (estimate) | runs/031, runs/058 |
-| DRC and LVS | no error class beyond a stock block's | pass (LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/031, runs/058 |
+| flat timing across the hierarchy | met | | **not met**: setup met in func and shift at every corner (+0.025 ns at SS); hold at FF -0.0028 ns on 9 crossing endpoints (`g_lane[2]` record register into `u_rec_collect.g_bank[2].data_q`), inside the copies +0.007 ns, top +0.004 ns | runs/062 |
+| signal slew and capacitance | Liberty's and the SDC's limits | pass | pass: worst slew 0.292 ns at SS against 0.32 ns; none over capacitance | runs/062 |
+| static drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.38% VSS (estimate) | 0.48% VDD, 0.52% VSS (estimate) | runs/031, runs/062 |
+| DRC and LVS | no error class beyond a stock block's | pass (LVS on metal) | pass (DRC on 396 of 1,980 windows; LVS on metal) | runs/031, runs/062 |
 | scan chains | about 700 flops a chain | 8 chains of 523 to 524, shift PASS | 17 core_clk chains of at most 700 and the hclk chain; all 82 chains of the die shift | runs/058 |
 | partition utilization | 53% at RTL freeze | 52.9% (55.0% routed) | | runs/058 |
 | die area | freeze outline | 14,157 um2 | 188,368 um2 | runs/058 |
 | channels | at most 12 um | | 11.988 um | runs/058 |
 | SLVT share | at most 35% of cells | 6.4% | 3.9% (5.8% for the die) | runs/058 |
-| placed instances | corrected plan within 10% (23,300, 54,000, 241,000; first estimate about 210,000) | 23,647 | 56,493 in the top; 245,669 in all without fill, decap and taps | runs/058 |
+| placed instances | corrected plan within 10% (23,300, 54,000, 241,000; first estimate about 210,000) | 23,647 | 56,850 in the top; 246,026 in all without fill, decap and taps | runs/062 |
 | merge_per_cycle | at least 1.0 | | 1.000 | tcr_top bench, test=workload |
-| lookup_latency_cycles | at most 8 | | 7 | tcr_top bench |
+| lookup_latency_cycles | at most 8 | | 6 | tcr_top bench |
 | fifo_read_latency_cycles | at most 1 | 1 | | tcr_lane bench, test=fifo |
 | bank_lookups_per_cycle | at least 0.5 | 0.500 | | tcr_lane bench, test=bank |
 | raw-trace stages | exactly 2 | | 2 (checked in every top run) | tcr_top bench |
-| `make signoff` wall time | at most six hours on this machine kind (15 cores, 48 GiB) | | 4 h 33 min in run 058; on the replacement machine of run 059 (Intel Xeon at 2.0 GHz) every step took 1.7 to 2.6 times as long and the run was not seen to its end | runs/058, runs/059 |
+| `make signoff` wall time | at most six hours on this machine kind (15 cores, 48 GiB) | | 5 h 53 min in run 062 on an AMD EPYC (the ECO stage routed every net again: 2 h 00 min); 4 h 33 min in run 058 on an earlier machine | runs/058, runs/062 |
 | coverage and mutants | 90% lines and branches; bars of the limits | pass | pass; the two surviving top mutants proved equivalent | runs/014, runs/058 |
 
 ## What is closed and what is open
@@ -110,7 +116,7 @@ Closed:
   The partition's RTL did not change. The self-checking testbenches of both levels
   pass every run; coverage and mutants pass at both levels and run in CI.
   The two top mutants that survive are proved equivalent at the ports in
-  function mode (`make formal`, passing again in run 058). Freeze outline:
+  function mode (`make formal`, passing again in run 062). Freeze outline:
   partition 107.676 x 130.41 um core (108.108 x 130.95 um abstract) at
   52.9%, die 985.392 x 191.16 um with channels of 11.988 um, both held by
   the limits' die area goals.
@@ -136,10 +142,11 @@ Closed:
   partition equals the partition of record; the ECO stage finds nothing
   to repair on it. Its scan chains shift in simulation, and in flat
   timing its copies keep +0.007 ns of hold at FF.
-- `tcr_top`: **SIGNOFF PASS** with `--record` (29 passed) and at the
-  release bars (30 passed, lock and record compared): setup +0.0393 ns, hold
-  +0.0028 ns, worst slew 0.279 ns, DRC, LVS, ir (0.50% and 0.47%),
-  clocks, levels and goals. Flat timing passes every mode and corner.
+- `tcr_top`: **SIGNOFF PASS** with `--record` (29 passed) in run 062:
+  setup +0.0254 ns, hold +0.0040 ns, worst slew 0.292 ns, DRC, LVS, ir
+  (0.48% and 0.52%), clocks, crossings, levels and goals. Run 061's
+  shift-mode path from `hresetn` is gone. The top of run 058 (the slave
+  before its repair) also passed the release bars (30 passed).
 - The classes that the top's sign-off missed before are fixed in the
   flow at their causes: the merge tree's hold (run 032), the crossing
   hold (run 034), the raw-trace slew (run 039), the south strip's M2 legs
@@ -151,26 +158,23 @@ Closed:
 
 Open:
 
-- The top of the present RTL is not signed off. In run 061 (commit
-  4522ecb, resumed at 87c40e6) `signoff` fails `slack` in shift mode at
-  every corner on one endpoint, `hresetn` to
-  `u_core_regs.u_req_sync.meta_reg/D`, by 1.148 ns at SS; flat timing
-  fails the same endpoint. The path comes with the slave's repair: the
-  request to the `core_clk` synchroniser is cut by the pin itself
-  (`req = ahb_req && hresetn`), and in shift mode every port carries the
-  limits' 2.0 ns input delay while every path from `hclk` to `core_clk`
-  is bounded at 1.25 ns, so no layout meets it. Commit e7ccb31 cuts the
-  request by the pin only outside `test_mode`, so shift mode's case
-  analysis removes the path; no layout of the top at that commit or later
-  has ended its sign-off yet. The rest of run 061's top passes: func setup +0.0201 ns at SS, hold
-  +0.0051 ns at FF, DRC, LVS, electrical, clocks, ir (0.47%), 363.8 mW,
-  scan shift, measurements (56,766 in the top, 245,942 in all) and the
-  hand-off views.
-- Run 061's top needed an ECO round (7 cells, 50 nets, for setup -10.0 ps
-  and hold -6.3 ps at FF); the high-fanout slew class of runs 055 to 058
-  did not arise in it. The round and its check took 17 min 23 s at 12
-  threads, with the final reports that leave out the flow's drop analysis
-  and metrics.
+- Flat timing fails in run 062: hold at FF is -0.0028 ns in func and
+  shift on 9 crossing endpoints, from partition 2's record register
+  (`g_lane[2].u_lane/rec_data[*]_reg`) into the top's record collector
+  (`u_rec_collect.g_bank[2].data_q[*]_reg`). Sign-off and the ECO check
+  time these paths through the partition's Liberty views and pass them,
+  so the round could not see the miss, and it was not repaired. In runs
+  055 and 058 that class kept +0.010 ns. Inside the copies (+0.007 ns)
+  and on the top's own paths (+0.004 ns) flat hold passes, and flat setup
+  passes every mode and corner.
+- The top's `signoff --release` has not ended on run 062's build yet;
+  the partition passed its release bars on it (29 passed).
+- Run 062's ECO round (18 cells, 146 nets, for hold -10.1 ps at FF and 65
+  slew pins) met a held route that left one M2 spacing marker between two
+  nets, so the stage routed every net again as scripted (5,509 s); the
+  stage took 2 h 00 min, against 17 min 23 s in run 061. The cause of the
+  held route's marker was not read. The high-fanout slew class of runs
+  055 to 058 came back (one net of 108 loads).
 - The top still needs an ECO round after its layout. Before the round,
   run 058's top (the same routed database as runs 055 and 056) had hold
   at -2.7 ps at FF (worst at `g_strip[0].u_strip.rst_n_reg/SI`) and 79
@@ -180,25 +184,20 @@ Open:
   in placement's repair was weighed and not tried: of 669 signal nets
   with more than 24 loads (62 with more than 64), only these three are
   over the limit on extraction (run 058's record).
-- The top's sign-off hold at FF is thin: +0.0028 ns on the input path
-  `scan_in[65]` to `g_strip[0].u_strip.rst_n_reg/SI`, which the ECO
-  round repaired to its 5 ps margin on its own reading (+4.7 ps after
-  it). Release 1.1's round of every net, with a 15 ps margin, left
-  +0.0088 ns.
+- The top's sign-off hold at FF is thin: +0.0040 ns in run 062 and
+  +0.0028 ns in run 058, where the ECO round repaired to its 5 ps margin
+  on its own reading. Release 1.1's round of every net, with a 15 ps
+  margin, left +0.0088 ns.
 - The ECO round without the flow's drop analysis and metrics report
   (commits 36759d3 and db04f2b) was first timed on a top in run 061: 895
   s for a round of 50 nets, against 25 min 23 s for run 058's round of 254
   nets with them; the two rounds differ in size, so the saving alone is
   not measured.
-- `make signoff` has not yet run in one piece within six hours on the
-  machine it runs on now (an AMD EPYC of the usual kind). In run 061 the
-  partition took 35 min 48 s at 11 threads, the top's layout from global
-  route 1 h 48 min at 15 threads, its ECO stage 17 min 23 s and its
-  sign-off 53 min 18 s; its first 40 min of top layout (synthesis to clock
-  tree, and the stop) and the resume stand between them, so the run's
-  whole time is not measured. Run 058 took 4 h 33 min on an earlier
-  machine; run 059 on an Intel Xeon at 2.0 GHz ran every step 1.7 to 2.6
-  times as long and was not seen to its end.
+- `make signoff` ran in one piece on the machine it runs on now (an AMD
+  EPYC of the usual kind) in run 062, in 5 h 53 min, only just within
+  six hours and with the failed flat-timing step; the ECO stage's route
+  of every net took 1 h 32 min of it. Run 058 took 4 h 33 min on an
+  earlier machine.
 - The unit testbench of the AHB-Lite slave, `tb/unit/ahb_regs_unit_tb.sv`,
   which no target runs, fails one of its 2,747 checks on the repaired RTL
   at every seed tried (1 to 8), and passed on the RTL before it: its first
