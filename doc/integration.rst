@@ -67,9 +67,9 @@ SIGNOFF PASS with ``--record`` and at the release bars. Release 1.1's top
 holds the AHB-Lite slave from before the reset behaviour that the Resets
 section gives: its slave enters reset only through the synchroniser and
 holds ``ahb_hreadyout`` low in reset. The top of the present RTL passed
-sign-off with ``--record`` in run 062 (commit e7ccb31), but not yet at the
-release bars, and its flat timing misses hold at FF by 2.8 ps, so no
-release holds it yet.
+sign-off with ``--record`` and at the release bars in run 062 (commit
+e7ccb31), but its flat timing misses hold at FF by 2.8 ps, so no release
+holds it yet.
 
 Outline and pins
 ----------------

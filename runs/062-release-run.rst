@@ -84,6 +84,7 @@ From the sign-off reports and the steps' logs:
    tcr_lane  signoff --record    SIGNOFF PASS, 28 passed
    tcr_lane  signoff --release   SIGNOFF PASS, 29 passed (by hand)
    tcr_top   signoff --record    SIGNOFF PASS, 29 passed
+   tcr_top   signoff --release   SIGNOFF PASS, 30 passed (by hand, -j 10, lock and record compared)
    flat timing                   FAIL   setup met at every mode and corner (+0.025 ns func SS);
                                         hold at FF -0.003 ns in func and shift, 9 crossing endpoints
    top scan shift                PASS
@@ -125,9 +126,9 @@ sign-off could see the miss, and it was not repaired in this run. In runs
 055 and 058 the crossing class kept +0.010 ns at FF. The other classes
 pass: inside the copies +0.007 ns, the top's own paths +0.004 ns.
 
-Not done: the top's ``signoff --release`` had not ended when this record
-was written (started at 21:13 on the same build), and no repair of the
-flat-timing miss was made.
+The top's ``signoff run signoff/tcr_top.toml --release -j 10`` (the
+second line of ``make release``) ran by hand on the same build from 21:13
+to 21:58 UTC. Not done: a repair of the flat-timing miss.
 
 Figures
 -------

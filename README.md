@@ -49,12 +49,11 @@ so release 1.1 and run 058 hold the slave before that repair. **The chain
 of record is now run 062 at commit e7ccb31**: `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of that commit ran in one
 piece in 5 h 53 min and ended in **SIGNOFF PASS at both levels** with
-`--record` (28 passed at the partition, 29 at the top); the partition
-also passed `signoff --release` on that build (29 passed). One own step
+`--record` (28 passed at the partition, 29 at the top), and both levels
+then passed `signoff --release` on that build (29 passed at the
+partition, 30 at the top, lock and record compared). One own step
 failed: flat timing misses hold at FF by 2.8 ps on nine crossing
-endpoints (see Open), so `make signoff` as a whole failed. The top's
-`signoff --release` on that build had not ended when this page was
-written. Later commits change only the testbench, documents and run
+endpoints (see Open), so `make signoff` as a whole failed. Later commits change only the testbench, documents and run
 records.
 
 ## Targets and results
@@ -73,7 +72,7 @@ them is an estimate.
 
 | Target | Limit | tcr_lane | tcr_top | Run |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and at the release bars (29 passed) | SIGNOFF PASS with `--record` (29 passed); the release bars not yet run on this build | runs/062 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and at the release bars (29 passed) | SIGNOFF PASS with `--record` (29 passed) and at the release bars (30 passed, lock and record compared) | runs/062 |
 | core_clk setup at 1.25 ns, func | 0 ns | +0.189 ns | +0.0254 ns at SS | runs/062 |
 | hold, func and shift | 0 ns | +0.007 ns (FF) | +0.0040 ns at FF; +0.0116 ns at TT, +0.0138 ns at SS | runs/062 |
 | clock spread and port-register skew | registers on port paths within 62.5 ps of the mean | 24 ps at SS | clocks check passes: port registers within 28.5 ps of the mean at SS; top registers 599.2 to 660.7 ps at SS, 373.9 to 417.2 ps at FF | runs/031, runs/058 |
@@ -145,8 +144,8 @@ Closed:
 - `tcr_top`: **SIGNOFF PASS** with `--record` (29 passed) in run 062:
   setup +0.0254 ns, hold +0.0040 ns, worst slew 0.292 ns, DRC, LVS, ir
   (0.48% and 0.52%), clocks, crossings, levels and goals. Run 061's
-  shift-mode path from `hresetn` is gone. The top of run 058 (the slave
-  before its repair) also passed the release bars (30 passed).
+  shift-mode path from `hresetn` is gone. It also passed the release
+  bars on the same build (30 passed, lock and record compared).
 - The classes that the top's sign-off missed before are fixed in the
   flow at their causes: the merge tree's hold (run 032), the crossing
   hold (run 034), the raw-trace slew (run 039), the south strip's M2 legs
@@ -167,8 +166,6 @@ Open:
   055 and 058 that class kept +0.010 ns. Inside the copies (+0.007 ns)
   and on the top's own paths (+0.004 ns) flat hold passes, and flat setup
   passes every mode and corner.
-- The top's `signoff --release` has not ended on run 062's build yet;
-  the partition passed its release bars on it (29 passed).
 - Run 062's ECO round (18 cells, 146 nets, for hold -10.1 ps at FF and 65
   slew pins) met a held route that left one M2 spacing marker between two
   nets, so the stage routed every net again as scripted (5,509 s); the
