@@ -19,7 +19,8 @@ foreach name {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 # Drop the flow's hold guards
 # The guards stand in for the estimates' error, and the ECO times the
 # extracted wires. Reading the SDC again below replaces the guarded input
-# delays of the final stage's SDC.
+# delays of the final stage's SDC. PARTITION_OUTPUT_DERATE stays, because it
+# stands in for the partitions' views, which the ECO reads as well.
 unset -nocomplain ::env(INPUT_HOLD_GUARD) ::env(PARTITION_HOLD_GUARD) ::env(TREE_HOLD_GUARD)
 
 # Read the final report's extraction

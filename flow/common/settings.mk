@@ -59,6 +59,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL ?= $(common_dir)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Hold out of a partition
+# The top times its partitions' clock-to-output arcs early at this share of
+# the view's value (tcr_top func.sdc). Run 062's partition gave early
+# arrivals of 0.832 to 0.868 of the view's arc, output by output and at
+# every corner, and the views step checks each output against this figure.
+export PARTITION_OUTPUT_DERATE = 0.81
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -63,6 +63,63 @@ close $report
 write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
 puts "write_views: wrote $views/${name}_$corner.lib"
 
+# Check the top's hold derate on the output arcs
+# The top times each clock-to-output arc of a partition's view for hold at
+# PARTITION_OUTPUT_DERATE of its value. Every output's early arrival here
+# must stay 3 ps above that, at the SDC's load and at 1 fF, because the top
+# also reads the clock pin up to 2.5 ps later than flat timing does (run 062).
+if {[info exists ::env(VIEW_OUTPUT_CHECK)]} {
+  set derate $::env(PARTITION_OUTPUT_DERATE)
+  set outputs [lsort [lmap port [all_outputs] {get_full_name $port}]]
+  set report [open $views/${name}_$corner.outputs.txt w]
+  puts $report [format "%-24s %5s %5s %9s %9s %9s %6s" output load edge late_ps early_ps margin_ps ratio]
+  set short 0
+  set worst ""
+  foreach load {10 1} {
+    set_load $load [all_outputs]
+    foreach edge {rise fall} {
+      set late [dict create]
+      set early [dict create]
+      foreach end [find_timing_paths -path_delay max -${edge}_to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+        dict set late [get_full_name [get_property $end endpoint]] [expr {[$end data_arrival_time] * 1e12}]
+      }
+      foreach end [find_timing_paths -path_delay min -${edge}_to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+        dict set early [get_full_name [get_property $end endpoint]] [expr {[$end data_arrival_time] * 1e12}]
+      }
+      foreach port $outputs {
+        if {![dict exists $late $port] && ![dict exists $early $port]} {
+          puts $report [format "%-24s %5s %5s no path" $port $load $edge]
+          continue
+        }
+        if {![dict exists $late $port] || ![dict exists $early $port]} {
+          puts $report [format "%-24s %5s %5s only one of late and early" $port $load $edge]
+          incr short
+          continue
+        }
+        set margin [expr {[dict get $early $port] - $derate * [dict get $late $port]}]
+        set ratio [expr {[dict get $early $port] / [dict get $late $port]}]
+        puts $report [format "%-24s %5s %5s %9.1f %9.1f %9.1f %6.3f" $port $load $edge \
+          [dict get $late $port] [dict get $early $port] $margin $ratio]
+        if {$margin < 3.0} {
+          incr short
+        }
+        if {$worst eq "" || $margin < [lindex $worst 0]} {
+          set worst [list $margin $port $load $edge $ratio]
+        }
+      }
+    }
+  }
+  close $report
+  if {$worst eq ""} {
+    error "write_views: no output of $name has a clock-to-output path at $corner"
+  }
+  puts [format "write_views: %s %s outputs at derate %s: worst margin %.1f ps on %s (%s fF, %s), ratio %.3f" \
+    $name $corner $derate {*}$worst]
+  if {$short > 0} {
+    error "write_views: $short output arcs of $name at $corner under 3 ps of margin at derate $derate, see $views/${name}_$corner.outputs.txt"
+  }
+}
+
 # Write the abstract once
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef

@@ -83,3 +83,7 @@ export ECO_REPEATER_REACH_UM = 120
 # into groups of at most this many, each behind a repeater (run 057: 85
 # loads within about 40 by 10 um, 0.325 ns at SS after repair).
 export ECO_SPLIT_FANOUT = 24
+
+# Hand-off views
+# The views step checks each output's arcs against the top's hold derate.
+export VIEW_OUTPUT_CHECK = 1

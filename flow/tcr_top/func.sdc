@@ -73,6 +73,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Hold guard at the partitions' outputs
+# A partition's timing view holds one clock-to-output arc for each output,
+# written from the partition's late analysis (its 1.05 derate and its later
+# clock and slew), so the 0.95 above left hold out of the partitions about
+# 20 ps better at FF than flat timing read it (run 062). The flow times
+# those arcs early at PARTITION_OUTPUT_DERATE, which the partition's views
+# step checks against every output's early arrival. Sign-off reads this
+# file without the setting.
+if {[info exists ::env(PARTITION_OUTPUT_DERATE)]} {
+  set_timing_derate -early -cell_delay $::env(PARTITION_OUTPUT_DERATE) [get_cells {g_lane[*].u_lane}]
+}
+
 # The SRAM has a typical view only. It sits inside the partitions and is
 # present here only when the design is read flat.
 set sram_cells [get_lib_cells -quiet */fakeram_256x64]
