@@ -22,8 +22,11 @@ module ahb_regs_unit_tb;
   logic             hclk = 1'b0;
   logic             core_rst_n = 1'b0;
   logic             hresetn = 1'b0;
+  logic             test_mode = 1'b0;
   logic             rst_n;
+  logic             core_region_rst_n;
   logic             h_rst_n;
+  logic             ahb_rst_n;
 
   logic             ahb_hsel = 1'b0;
   logic [11:0]      ahb_haddr = '0;
@@ -35,6 +38,7 @@ module ahb_regs_unit_tb;
   logic             ahb_hreadyout;
   logic             ahb_hresp;
 
+  logic             ahb_req;
   logic             req;
   logic [11:0]      req_addr;
   logic [31:0]      req_wdata;
@@ -54,6 +58,12 @@ module ahb_regs_unit_tb;
   logic [7:0]       rd_req_d1 = '0;
   logic [6:0]       rd_addr_d1 = '0;
   int               rd_requests = 0;
+
+  int               hclk_cycles = 0;
+  int               low_edges = 0;
+  int               high_edges = 0;
+  logic             ready_held = 1'b1;
+  logic             first_transfer = 1'b0;
 
   int unsigned      seed = 1;
   int               errors = 0;
@@ -83,21 +93,31 @@ module ahb_regs_unit_tb;
 
   reset_sync u_core_reset (
     .clk         (core_clk),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .reset_pin_n (core_rst_n),
     .rst_n       (rst_n)
   );
 
   reset_sync u_ahb_reset (
     .clk         (hclk),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .reset_pin_n (hresetn),
     .rst_n       (h_rst_n)
   );
 
+  // Wire the resets and the request as tcr_top does
+  assign ahb_rst_n = h_rst_n && hresetn;
+  assign req = ahb_req && (hresetn || test_mode);
+
+  reset_stage u_core_region (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .region_rst_n (core_region_rst_n)
+  );
+
   ahb_regs u_ahb (
     .hclk          (hclk),
-    .rst_n         (h_rst_n),
+    .rst_n         (ahb_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -107,7 +127,7 @@ module ahb_regs_unit_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
-    .req           (req),
+    .req           (ahb_req),
     .req_addr      (req_addr),
     .req_wdata     (req_wdata),
     .req_write     (req_write),
@@ -118,7 +138,7 @@ module ahb_regs_unit_tb;
 
   core_regs u_core (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_region_rst_n),
     .req          (req),
     .req_addr     (req_addr),
     .req_wdata    (req_wdata),
@@ -143,7 +163,7 @@ module ahb_regs_unit_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!core_region_rst_n) begin
       rd_req_d1 <= '0;
       rd_ack <= '0;
     end else begin
@@ -157,6 +177,48 @@ module ahb_regs_unit_tb;
         rd_requests++;
       end
     end
+  end
+
+  // Count the hclk edges that sample hresetn low and high. The slave must
+  // hold ahb_hreadyout high while the pin holds it in reset, and the first
+  // transfer after a release is offered at exactly the fourth edge that
+  // samples the pin high, the earliest that the slave has to take. The
+  // ready check starts two low edges in, because a fall on a rising edge
+  // can reach the slave one edge after this counter.
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      if (low_edges >= 2 && ahb_hreadyout !== 1'b1) begin
+        ready_held = 1'b0;
+      end
+      low_edges++;
+      high_edges = 0;
+      first_transfer = 1'b0;
+    end else begin
+      if (low_edges > 0) begin
+        checks++;
+        if (!ready_held) begin
+          $display("ERROR: ahb_hreadyout fell while hresetn was low");
+          errors++;
+        end
+        ready_held = 1'b1;
+        first_transfer = 1'b1;
+      end
+      low_edges = 0;
+      high_edges++;
+      if (first_transfer && ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+        checks++;
+        if (high_edges != 4) begin
+          $display("ERROR: first transfer after hresetn offered at edge %0d, not 4", high_edges);
+          errors++;
+        end
+        first_transfer = 1'b0;
+      end
+    end
+  end
+
+  // Count hclk cycles for the sweep's phase
+  always @(posedge hclk) begin
+    hclk_cycles++;
   end
 
   // One AHB-Lite transfer, with the ERROR response checked for its two cycles
@@ -446,6 +508,10 @@ module ahb_regs_unit_tb;
       for (int step = 0; step < 192; step++) begin
         old_value = {16'h3C00, 16'(step)};
         expect_write(A_TIMEOUT, old_value, "TIMEOUT before a cut");
+
+        // Start every step at one phase of core_clk, so that only the reset
+        // offset moves. Five hclk cycles span exactly 16 core_clk cycles.
+        do @(negedge hclk); while (hclk_cycles % 5 != 0);
         fork
           access(1'(write), A_TIMEOUT, 32'h00AB_0000 + 32'(step), data, error);
           begin
@@ -511,6 +577,9 @@ module ahb_regs_unit_tb;
           #(delay * 0.125);
           hresetn = 1'b0;
           #(40.0);
+
+          // Release on a falling edge so that no rising edge races the pin
+          @(negedge hclk);
           hresetn = 1'b1;
         end
       join
@@ -521,9 +590,16 @@ module ahb_regs_unit_tb;
       end
       made += int'(cfg_timeout == new_value);
 
-      // Offer a transfer in the first cycle after the pin rises
-      expect_read(A_SCRATCH, 32'd0, "SCRATCH after hresetn");
-      expect_read(A_TIMEOUT, cfg_timeout, "TIMEOUT after hresetn");
+      // Offer SCRATCH or a core register, in turn, at the fourth edge that
+      // samples the pin high
+      wait (high_edges >= 3);
+      if (delay % 2 == 0) begin
+        expect_read(A_SCRATCH, 32'd0, "SCRATCH after hresetn");
+        expect_read(A_TIMEOUT, cfg_timeout, "TIMEOUT after hresetn");
+      end else begin
+        expect_read(A_TIMEOUT, cfg_timeout, "TIMEOUT after hresetn");
+        expect_read(A_SCRATCH, 32'd0, "SCRATCH after hresetn");
+      end
       checks++;
       if (!cfg_enable) begin
         $display("ERROR: hresetn changed CTRL");
@@ -536,9 +612,12 @@ module ahb_regs_unit_tb;
   initial begin
     $display("register handshake test, seed %0d", seed);
     #(50);
+    @(negedge hclk);
     hresetn = 1'b1;
     core_rst_n = 1'b1;
 
+    // Offer the first transfer at the fourth edge that samples hresetn high
+    wait (high_edges >= 3);
     test_registers();
     test_back_to_back();
     test_core_back_to_back();

@@ -53,8 +53,9 @@ piece in 5 h 53 min and ended in **SIGNOFF PASS at both levels** with
 then passed `signoff --release` on that build (29 passed at the
 partition, 30 at the top, lock and record compared). One own step
 failed: flat timing misses hold at FF by 2.8 ps on nine crossing
-endpoints (see Open), so `make signoff` as a whole failed. Later commits change only the testbench, documents and run
-records.
+endpoints (see Open), so `make signoff` as a whole failed. Commit
+3e0eb45 changes the top's flow for that miss (see Open); no layout of it
+has ended yet.
 
 ## Targets and results
 
@@ -160,12 +161,15 @@ Open:
 - Flat timing fails in run 062: hold at FF is -0.0028 ns in func and
   shift on 9 crossing endpoints, from partition 2's record register
   (`g_lane[2].u_lane/rec_data[*]_reg`) into the top's record collector
-  (`u_rec_collect.g_bank[2].data_q[*]_reg`). Sign-off and the ECO check
-  time these paths through the partition's Liberty views and pass them,
-  so the round could not see the miss, and it was not repaired. In runs
-  055 and 058 that class kept +0.010 ns. Inside the copies (+0.007 ns)
-  and on the top's own paths (+0.004 ns) flat hold passes, and flat setup
-  passes every mode and corner.
+  (`u_rec_collect.g_bank[2].data_q[*]_reg`). The miss stands in
+  `signoff/pending`. The partition's timing view holds each output's
+  clock-to-output arc from its late analysis, which the top's 0.95 early
+  derate shortens too little, so sign-off and the ECO check read hold out
+  of a partition about 20 ps better at FF than flat timing does. From
+  commit 3e0eb45 the flow and the ECO check time those arcs early at 0.81
+  of the view (`PARTITION_OUTPUT_DERATE`), and the partition's views step
+  checks every output's early arrival against that figure. No top has
+  been laid out with it yet. Sign-off still reads the views without it.
 - Run 062's ECO round (18 cells, 146 nets, for hold -10.1 ps at FF and 65
   slew pins) met a held route that left one M2 spacing marker between two
   nets, so the stage routed every net again as scripted (5,509 s); the
@@ -196,12 +200,12 @@ Open:
   of every net took 1 h 32 min of it. Run 058 took 4 h 33 min on an
   earlier machine.
 - The unit testbench of the AHB-Lite slave, `tb/unit/ahb_regs_unit_tb.sv`,
-  which no target runs, fails one of its 2,747 checks on the repaired RTL
-  at every seed tried (1 to 8), and passed on the RTL before it: its first
-  access, a read of ID, is offered in the first `hclk` cycle after
-  `hresetn` rises, earlier than the interface page allows (the fourth
-  edge that samples the pin high), and reads 0. It also resets the slave
-  from the synchroniser alone, not from the pin as the top does.
+  passes on the present RTL (3,229 checks, Icarus seeds 1 to 60 and
+  Verilator seeds 1 to 20), wired as the top wires the slave, with its
+  first transfer after `hresetn` at the fourth edge that samples the pin
+  high. No target runs it, and it ends with a PASS or FAIL line but exits
+  0 either way. Each run sweeps the core reset against a write at one
+  phase of `hclk` to `core_clk` only.
 - In the top testbench's test of a write cut by `hresetn`, the CTRL phase
   cannot fail: CTRL has one bit, so whatever the slave took reads as the
   old or the written value. Only its TIMEOUT phase can catch the fault.
