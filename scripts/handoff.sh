@@ -193,6 +193,7 @@ for mode in func shift; do
 done
 
 # Write the timing models and the abstract
+output_check=$(config_value VIEW_OUTPUT_CHECK)
 # write_views.tcl writes each corner in a session of its own, with the
 # partition's Liberty of that corner loaded as its cells.
 for corner in $corners; do
@@ -204,6 +205,11 @@ for corner in $corners; do
   add "${level}_$corner.lib" "openroad flow/common/write_views.tcl (VIEW_CORNER=$corner, LEVEL_SDC=${level}_timing_model.sdc)" \
     "$(echo "${extra_libs[$corner]}" | tr ' ' '\n' | sed -n 's|.*/||p' | paste -sd ' ' | sed 's/^/cells from /')"
   add "${level}_$corner.latency.txt" "openroad flow/common/write_views.tcl (VIEW_CORNER=$corner)" "clock insertion delay"
+  if [ -n "$output_check" ]; then
+    need "$stage/${level}_$corner.outputs.txt" "$corner output check"
+    add "${level}_$corner.outputs.txt" "openroad flow/common/write_views.tcl (VIEW_CORNER=$corner, VIEW_OUTPUT_CHECK=1)" \
+      "each output's late and early clock-to-output against the top's hold derate"
+  fi
 done
 need "$stage/$level.lef" "abstract"
 grep -q "^MACRO $level\$" "$stage/$level.lef" || fail "$level.lef has no MACRO $level"
