@@ -18,16 +18,16 @@ tcr_top,bench_lookup_latency_cycles,6
 tcr_top,bench_merge_per_cycle,1
 tcr_top,bench_power_from_ns,1041
 tcr_top,bench_power_to_ns,8866
-tcr_top,cell_area_um2,8830.2
+tcr_top,cell_area_um2,8951.42
 tcr_top,core_area_um2,185831
 tcr_top,die_area_um2,188368
 tcr_top,excepted_endpoints,579
 tcr_top,exceptions,13
-tcr_top,hold_slack_ns,0.004045
+tcr_top,hold_slack_ns,0.005145
 tcr_top,max_delays_ns,1.25
 tcr_top,period_ns,1.25
-tcr_top,power_mw,364.017
-tcr_top,setup_slack_ns,0.025395
+tcr_top,power_mw,364.051
+tcr_top,setup_slack_ns,0.006715
 tcr_top,synth_cells,42932
 tcr_top,timed_endpoints,52313
-tcr_top,wire_length_um,924629
+tcr_top,wire_length_um,926814
