@@ -291,3 +291,25 @@ Findings from layout runs
        (run 058's record): 669 signal nets of the routed top have more
        than 24 loads and 62 more than 64, and only these three are over
        the limit on extraction
+   * - L4
+     - A partition's timing view holds one clock-to-output arc per output,
+       written from the partition's late analysis; at the top the 0.95
+       early derate shortens it too little, since the partition's early
+       arrival is 0.835 to 0.871 of the late one. Layout, the ECO check
+       and sign-off then read hold out of a partition 10 to 20 ps better
+       at FF than flat timing: run 062's flat timing failed hold at FF by
+       2.8 ps on 9 endpoints from ``g_lane[2]``'s record register into
+       ``u_rec_collect.g_bank[2]``, which all three passed.
+     - serious
+     - The top's flow and ECO check derate the partitions' cell delays
+       early by 0.81 (``PARTITION_OUTPUT_DERATE``), so hold repair sees
+       those paths as flat timing does; the partition's views step checks
+       every output's early arrival against 0.81 of its late one and
+       fails under 3 ps of margin (``flow/common/write_views.tcl``).
+       Sign-off and flat timing read the views and netlists without it.
+     - run 062's routed top timed at FF with the derate: the miss shows
+       (``rec_data[42]`` -12.7 ps, 47 endpoints under 0); the views step
+       on run 062's partition stops at a derate of 0.86 (962 arcs under
+       margin) and passes at 0.81 (least margin 6.9 ps at FF); run 063,
+       the release run: flat timing met, hold at FF of paths that cross
+       between a partition and the top +0.013 ns

@@ -48,6 +48,9 @@ the command and commit behind every file.
      - the constraints that the timing models were written from
 
 ``build/handoff/tcr_lane`` holds the same files for the partition, and
+with them ``tcr_lane_SS.outputs.txt``, ``tcr_lane_TT.outputs.txt`` and
+``tcr_lane_FF.outputs.txt``, each output's late and early clock-to-output
+arrival at 1 fF and 10 fF against the top's early derate (below).
 ``build/handoff/setup_platform.sh`` is the kit set-up script. You must run
 it before you read any view, because it writes the run-time copy of the
 ASAP7 platform without the withdrawn ``fakeram_256x128`` shape.
@@ -60,16 +63,23 @@ timing models were written from the functional constraints with the scan
 controls free and no driving cells on the ports, so that your own drivers
 are not counted twice.
 
-The views come from release 1.1 (commit 0e0e4cb, run 055): ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean clone of commit 59d5382, whose layout
-inputs are the same, then ``signoff`` on that build. Both levels give
-SIGNOFF PASS with ``--record`` and at the release bars. Release 1.1's top
-holds the AHB-Lite slave from before the reset behaviour that the Resets
-section gives: its slave enters reset only through the synchroniser and
-holds ``ahb_hreadyout`` low in reset. The top of the present RTL passed
-sign-off with ``--record`` and at the release bars in run 062 (commit
-e7ccb31), but its flat timing misses hold at FF by 2.8 ps, so no release
-holds it yet.
+Each timing model holds one clock-to-output arc per output, written from
+the level's late analysis. Early arrivals are shorter than that arc by more
+than an early derate of 0.95 takes off: in the partition's views of
+release 1.2 the early arrival is 0.835 to 0.871 of the late one (every
+output, 1 fF and 10 fF, SS, TT and FF). The top's flow therefore times
+hold out of each partition with an early derate of 0.81 on the partitions'
+arcs, and the partition's views step fails when an output's early arrival
+comes within 3 ps of that figure. Time hold into your logic from the top's
+models with a like early derate on their clock-to-output arcs; the ratio
+of the top's own outputs was not measured.
+
+The views come from release 1.2, commit 2cd7943: run 063, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of commit 3e0eb45, whose layout
+inputs are the same, ran in one piece with every step passing, and
+``signoff --release`` then ran at both levels on that build. Both levels
+give SIGNOFF PASS with ``--record`` and at the release bars, and flat
+timing is met in every mode at every corner.
 
 Outline and pins
 ----------------
@@ -83,8 +93,8 @@ yours can cross it. The east edge has no pins.
 
 Signal pins are 0.2 um long, on M5 on the south and north edges and on M4
 on the west edge. The positions below are pin centres in the routed top of
-run 027, and the layout of record keeps them:
-the routed top of release 1.1 (run 055) has every pin at the same place.
+run 027; in the abstract of release 1.2 (run 063) the first and last
+pin of every group below stand at the same places.
 ``flow/tcr_top/pins.tcl`` places each group from the partitions' positions
 and their own pins, so a new partition outline moves them.
 
@@ -254,11 +264,12 @@ Port budgets
 Every budget is the part of the cycle that your logic takes outside the
 block. It counts from the mean arrival of the clock at the block's
 registers, not from the clock pin, so you should balance your clock tree to
-that time. The latency files give the insertion delay at each corner, and
-in release 1.1 they read as follows.
+that time. The latency files give the insertion delay of the top's
+registers of both clocks together at each corner. Taken one clock at a
+time, release 1.2 (run 063) measures these.
 
-* ``core_clk``, the top's registers: 633.6 ps at SS (598.2 to 661.9 ps) and 398.0 ps at FF (373.3 to 416.4 ps), run 055
-* ``hclk``: 99.9 ps at SS and 61.5 ps at FF, the mean at the port registers, run 055
+* ``core_clk``, the top's registers: 635.6 ps at SS (590.4 to 668.4 ps) and 399.6 ps at FF (366.5 to 421.9 ps)
+* ``hclk``: 75.4 ps at SS and 45.2 ps at FF, the mean at its 115 port registers
 
 In the stand-alone SDC each port delay counts from the clock arrival at one
 register (``-reference_pin``), the one nearest the mean arrival of its
@@ -426,22 +437,22 @@ routed netlist holds them, and in the RTL ``scan_out`` is 0.
      - the eight chains of partition ``k``, chain ``j`` on port ``8k+j``
      - ``core_clk``
      - 523 or 524
-     - run 013
+     - run 063
    * - 64 to 80
      - the top's own
      - ``core_clk``
      - 678 or 679
-     - run 030
+     - run 063
    * - 81
      - the top's own
      - ``hclk``
      - 126
-     - runs 013 and 030
+     - run 063
 
 To shift, you hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
 up to 100 MHz. The scan shift simulation shifted random patterns through
-every chain of the routed netlists in run 030, and every chain returned
-them. It did not cover capture cycles, test patterns, fault
+every chain of the routed netlists of release 1.2 (run 063, 82 chains of
+45,176 flops in all), and every chain returned them. It did not cover capture cycles, test patterns, fault
 coverage or the reset bypass.
 
 Power
@@ -489,16 +500,16 @@ The 3% static drop is shared between the levels, because their drops add.
 The top takes 2.5%, from the bumps to the partitions' M6 pins and the top's
 cells, and each partition 0.5%, from its M6 pins to its cells and SRAMs. At
 TT (0.70 V) that is 17.5 mV and 3.5 mV. Each ``fakeram_256x64`` counts 4 mW,
-24 mW a partition. Release 1.1 gives these drops.
+24 mW a partition. Release 1.2 gives these drops.
 
-* At the top: 0.50% (3.53 mV) on VDD and 0.47% (3.27 mV) on VSS, run 055
+* At the top: 0.46% (3.20 mV) on VDD and 0.52% (3.63 mV) on VSS, run 063
 * In the partition: 0.42% (2.94 mV) on VDD and 0.38% (2.64 mV) on VSS, run 031
 
 Power is that of the final netlist with its extracted parasitics, on the
 sustained workload of the top-level testbench (``test=workload``) at
 1.25 ns and the TT corner. The top counts each partition at the power of
-the partition's own sign-off run. In release 1.1 the block draws
-363.9 mW at TT (run 055), of which each partition counts 42.8 mW, SRAMs included.
+the partition's own sign-off run. In release 1.2 the block draws
+364.1 mW at TT (run 063), of which each partition counts 42.8 mW, SRAMs included.
 The drop counts each SRAM at its Liberty power plus the 4 mW above, so it
 is pessimistic against the 4 mW alone.
 
@@ -571,19 +582,20 @@ Timing of the views
      - Release run
    * - worst setup slack, func, SS
      - 0 ns
-     - +0.0375 ns (top), +0.189 ns (partition), run 055
+     - +0.0067 ns (top), +0.189 ns (partition), run 063
    * - worst hold slack, func and shift, FF
      - 0 ns
-     - +0.0088 ns (top), +0.007 ns (partition), run 055
+     - +0.0051 ns (top), +0.007 ns (partition), run 063
    * - flat timing across the hierarchy, every mode and corner
      - met
-     - met: setup +0.038 ns at SS, hold +0.007 ns at FF (run 055)
+     - met: setup +0.007 ns at SS; hold at FF +0.005 ns, paths that
+       cross between a partition and the top +0.013 ns (run 063)
    * - signal slew and capacitance
      - Liberty's and the SDC's limits
-     - met at both levels; worst slew 0.287 ns at the top (run 055)
+     - met at both levels; worst slew 0.3035 ns at the top, at FF (run 063)
    * - placed instances without fill, decap and taps
      - within 10% of 241,000 (first estimate about 210,000)
-     - 58,316 in the top and 247,492 in all (run 055)
+     - 58,499 in the top and 247,675 in all (run 063)
 
 Rebuilding the views
 --------------------
@@ -605,11 +617,12 @@ views, so any use of that shape fails the build. It then takes the partition
 to GDS and writes its views, each corner's Liberty in a session of its own,
 takes the top to GDS on those views, and runs ``signoff`` on both levels
 with the scan shift simulation, the four-state reset check, flat timing, the
-measurements and the mutant proofs. In release 1.1 (run 055) the top was
-ready for its sign-off run 4 h 19 min after the start, at 15 threads and at
-most 44 GB, of which the top took 2 h 3 min to GDS and 1 h 25 min for its
-ECO round; the top's detailed route alone needs about 1 h 15 min and 26 GB,
-and its sign-off run about 40 minutes more. Its two sign-off steps take ``SIGNOFF_FLAGS``;
+measurements and the mutant proofs. In release 1.2 (run 063) the whole
+run took 4 h 05 min at 15 threads and at most 44 GB: the partition 31 min
+to its views, the top 2 h 19 min to GDS and 21 min 36 s for its ECO round
+and check, and the top's sign-off 54 min. An ECO round whose route of the
+touched nets leaves a marker routes every net again, which adds about
+1 h 30 min. Its two sign-off steps take ``SIGNOFF_FLAGS``;
 with ``--record`` they write the build's figures, and ``make release`` then
 runs ``signoff --release`` at both levels on the same build. ``make handoff``
 then collects the views of both levels under ``build/handoff``. Only a run in which every level gives

@@ -62,3 +62,4 @@ run,date,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,n
 060,2026-12-28,both,global route (partial),,,,,,,,"make signoff SIGNOFF_FLAGS=--record from a clean clone of ff51009 (repaired AHB-Lite slave): xcheck, mutant proofs, partition layout (31 min 41 s at 11 threads; equal to the record), ECO, views and scan shift pass; top layout stopped in global route's repair_design with GRT-0183 (heap underflow in 3D maze routing) on net13791, a south-strip placement buffer driving two cells in the north band over about 152 um, after a wire repeater was put at partition 1's east edge; the stop repeats on a scratch copy; partition sign-off result not read before the machine was restarted; fix in 4522ecb (long-wire repeaters also for nets whose loads stand within 20 um)"
 061,2026-12-28,both,signoff,-1.1482,-1.148,0.0051,0,0,56766,8776,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 4522ecb (repaired AHB-Lite slave), resumed at the top's global route at 87c40e6 after the long-wire step found no load pins in a list of escaped names: partition equal to the record (SIGNOFF PASS --record 28, --release by hand 29); top global route without GRT-0183 (1,231 long nets, 1,241 repeaters), detailed route clean; ECO check setup -10.0 ps and hold -6.3 ps with no slew pin, one round (7 cells, 50 nets) then nothing to repair; top SIGNOFF FAIL on slack only: shift-mode setup -1.1482 ns at SS on hresetn to u_core_regs.u_req_sync.meta_reg/D through the new request cut (2.0 ns shift input delay against the 1.25 ns hclk-to-core_clk bound); func setup +0.0201 ns at SS, hold +0.0051 ns at FF; flat timing fails the same endpoint in shift; scan shift, measures (56766 top, 245942 all), hand-off views and mutant proofs pass"
 062,2026-12-28,both,signoff,0.0254,0,0.0040,0,0,56850,8830,"make signoff SIGNOFF_FLAGS=--record from a clean clone of e7ccb31 (request cut by hresetn only outside test_mode), in one piece, 5 h 53 min: partition equal to the record (SIGNOFF PASS --record 28, --release by hand 29); top global route 1,300 long nets with 1,312 repeaters, detailed route clean; ECO check setup +21.7 ps, hold -10.1 ps, 65 slew pins (high-fanout class back on net11802, 108 loads); one round of 18 cells and 146 nets, held route left 4 markers on one M2 spacing, so every net was routed again (5,509 s), then nothing to repair; top SIGNOFF PASS --record 29 (setup +0.0254 ns, hold +0.0040 ns at FF, slew 0.292 ns, ir 0.48%/0.52%, 364.0 mW); flat timing FAIL: hold -0.0028 ns at FF on 9 crossing endpoints g_lane[2] rec_data to u_rec_collect.g_bank[2].data_q, passed by sign-off on the partition's Liberty views; scan shift, measures (56850 top, 246026 all), hand-off views and mutant proofs pass"
+063,2026-12-29,both,signoff,0.0067,0,0.0051,0,0,58499,8951,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 3e0eb45 (early derate 0.81 on the partitions' clock-to-output arcs in the top's flow and ECO check), in one piece, 4 h 05 min: partition equal to the record, views' output check worst margin 6.9 ps at FF (scan_out[6]), SIGNOFF PASS --record 28; top post-CTS hold repair 5,371 endpoints with 6,946 buffers, global route 1,300 long nets with 1,312 repeaters, detailed route clean; ECO check setup +6.7 ps, hold -7.9 ps, 19 slew pins on net11838 (83 loads); one round of 15 cells and 106 nets, held route clean in 801 s, then nothing to repair; top SIGNOFF PASS --record 29 (setup +0.006715 ns, hold +0.005145 ns at FF, slew 0.3035 ns at FF, ir 0.46%/0.52%, 364.05 mW); flat timing PASS (func SS setup +0.007 ns; FF hold inside +0.007, crossing +0.013, top +0.005 ns); scan shift, measures (58499 top, 247675 all), hand-off views and mutant proofs pass"
